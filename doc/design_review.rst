@@ -1,0 +1,162 @@
+Horsefly-ECC design review
+==========================
+
+The architecture was reviewed against the block implementation specification
+before design work began, and a second review of it found R15 and R16. Each
+finding below has a failing case worked through the design, and the fix now
+in *Horsefly-ECC specification* or the reason for none. Bench runs are named
+by their plusarg (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Writes back to back, then a stalled edge. The region map re-reads the
+       next address from the held input register and the matrix follows its
+       new output, so the held line is encoded with the next line's variant.
+       Two lines are corrupted per stall.
+     - serious
+     - A stall closes the slice's pipeline clock gate. No stage register and
+       no SRAM sees an edge, and the SRAM outputs keep their words.
+     - ``backpressure``, with random ``unit_rd_ready`` on every channel,
+       stalls at each pipeline position and every line checked against the
+       reference model
+   * - R2
+     - A read accepted at edge 10, edge 11 held, a write accepted at 12. Both
+       reach the region map at 13, because the refusal was tied to the cycle
+       after a read.
+     - serious
+     - A unit write is refused while a read sits in the top's DRAM-side input
+       register and has not moved on.
+     - ``slots`` (this sequence), and the slice's assertion that a slot has
+       one user
+   * - R3
+     - The unit holds ``unit_rd_ready`` low for 4 cycles. The channel stalls,
+       and a write in flight leaves after 9 cycles although its own output
+       was ready.
+     - serious
+     - None to the structure. Buffers for every line in flight would cost
+       about 17,000 flops. The fixed delay holds with both outputs ready, and
+       the unit must keep ``unit_rd_ready`` high while reads are outstanding.
+     - ``workload`` (5 and 6 cycles with outputs ready), ``backpressure``
+       (order and data)
+   * - R4
+     - Power-up with every channel idle. The root gates are closed, so the
+       slices' synchronous resets see no edge and their state stays unknown.
+       Staging words broadcast while idle reach slices whose clocks are off.
+     - serious
+     - The root gate enable includes the synchronized reset, the slice's
+       reset depth after it, and staging broadcasts. The staging register
+       has a gate of its own.
+     - Four-state simulation with no control output unknown after reset,
+       ``registers`` (tables loaded while idle, then traffic)
+   * - R5
+     - ``rst_core_n`` asserts in mid-traffic. ``unit_wr_ready`` is a register
+       on the same synchronous reset, so it is still high in the cycle before
+       the logic clears, and a line is taken and lost. ``dram_rd_ready``
+       likewise.
+     - serious
+     - The ready outputs fall in the cycle in which the synchronized reset
+       asserts, before the logic behind them clears.
+     - ``resets``, each domain alone in mid-traffic with valid high through
+       the reset edge, and an access in the first cycle after each reset
+   * - R6
+     - A commit is stalled on one channel, so its acknowledge is owed.
+       ``rst_reg_n`` pulses, firmware starts access X, and the old
+       acknowledge completes X, which is never carried out.
+     - serious
+     - The core side latches address and data when it takes a request, a
+       started commit completes, and after its reset the register side
+       forwards nothing until it sees the core side idle.
+     - ``resets``, with a ``clk_reg`` reset during a stalled commit, resets at
+       minimum length alone and together at each cycle of a register
+       transfer
+   * - R7
+     - Utilization was counted without macros at global placement (52%).
+       Sign-off counts macros and would print about 80%, and routing adds 8 to
+       24% of cell area.
+     - serious
+     - Utilization counts standard cells plus macros over the core on the
+       routed slice. The slice grows to about 136 x 136 um and the die to
+       about 598 x 298 um.
+     - The floorplan check on the placed and routed slice, and the outline
+       set at RTL freeze from the first full pass
+   * - R8
+     - The ECO adds one XOR2 at the array output, 46 to 58 ps at SS with
+       derate, which is more than the 40 ps reserve.
+     - minor
+     - At least 60 ps of setup slack is kept on the array output registers
+       in the base revision.
+     - Routed timing of those registers in the run records, and the ECO's
+       sign-off
+   * - R9
+     - A read accepted at edge e uses the matrix at e+3. A matrix commit in
+       the slot at e+3 writes instead, and the read's check bits are wrong.
+     - minor
+     - The region map is written at the slot edge and a matrix macro one
+       advancing edge later.
+     - ``slots``, with matrix words written during traffic and reads of that
+       variant before and after
+   * - R10
+     - The unit read register was counted at 257 bits, with no room for
+       poison.
+     - minor
+     - 258 bits.
+     - Port table of *Horsefly-ECC interface*, and ``errors``
+   * - R11
+     - The kit's 256x64 SRAM model ORs a write into the old word, so a region
+       remapped from variant 3 to 4 reads back 7. The 64x256 model is an
+       empty stub.
+     - minor
+     - The project keeps its own models of both SRAMs with a plain
+       overwrite.
+     - ``registers``, which rewrites a region entry and checks the new
+       variant in traffic
+   * - R12
+     - At 1.5% per level, a top fed at bump points at about 1.4 W/mm2 has no
+       margin, while a slice fed at every M6 strap needs a fraction of its
+       share.
+     - minor
+     - 2.0% for the top and 1.0% for each slice. The top is fed at bump
+       points 40 um apart on M9.
+     - Sign-off's ``ir`` check at both levels
+   * - R13
+     - Registered readies need three cross-die paths in one cycle. If each
+       input first lands in a register near its pin, they act a cycle late.
+     - minor
+     - The three paths are named in the specification with their budgets.
+     - Placed timing of those paths in the first run record
+   * - R14
+     - The locked ``cells`` figure was read as a ceiling that cannot exceed
+       1.5 times the estimate.
+     - not a fault
+     - ``cells`` is the planned size, and the size check allows 1.5 times it.
+       It is set to twice each level's estimate because synthesis settings
+       alone move the count by half.
+     - Sign-off's ``size`` check at each level
+   * - R15
+     - The DRAM controller holds ``dram_wr_ready`` low during a read burst.
+       The write output's skid fills, the channel stalls in both directions,
+       and read returns scheduled against the fixed delay are refused or the
+       channel hangs.
+     - serious
+     - The DRAM write output is a six-entry queue a channel, with a credit
+       count on unit writes. ``dram_wr_ready`` never stalls reads, and only
+       the unit read output's skid can stall a channel.
+     - ``backpressure``, with ``dram_wr_ready`` held low through a read burst
+   * - R16
+     - ``rst_core_n`` asserts while a register request is open. The core
+       side's done level and state clear while the request level is still
+       high. The register side may wait forever, or the core side may take the
+       same request again after the reset, and neither outcome is defined.
+     - serious
+     - A core-side flag set by the core reset is acknowledged by the register
+       side in a four-phase exchange. The open request ends with
+       ``reg_error`` high, and firmware reloads staging and repeats it.
+     - ``resets``, with a core reset at each cycle of a register request

@@ -1,0 +1,119 @@
+Horsefly-ECC integration notes
+==============================
+
+Horsefly-ECC (``horsefly_ecc``) is a hard block of about 598 x 298 um (the outline is set at RTL freeze) that
+abuts the compute unit on its north edge and the DRAM controller data paths of
+four pseudo-channels on its south edge. These notes cover what the chip must
+provide around it. The ports, formats and registers are specified in
+*Horsefly-ECC interface*, and the design in *Horsefly-ECC specification*.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (1.0 GHz) enters at the middle of the north edge and
+``clk_reg`` (100 MHz, asynchronous to ``clk_core``) on the west edge. The
+block's clock insertion delay is in its Liberty view, so the chip's tree can be
+balanced to it. Both clocks run at 10 ns in the ``shift`` mode.
+
+``rst_core_n`` and ``rst_reg_n`` are active low and may assert and release at
+any time, alone or together. Each must stay asserted for at least 10 cycles of
+its own clock (10 ns and 100 ns) with the clock running. The tables are not
+cleared by any reset.
+
+Unit and DRAM controller
+------------------------
+
+The DRAM controller schedules write data and read returns against a fixed
+delay of 5 cycles for writes and 6 for reads. The unit must keep
+``unit_rd_ready`` high while it has reads outstanding, because a line that
+the unit does not take stalls its channel, and a stalled channel refuses the
+read returns that the DRAM controller has scheduled. ``dram_wr_ready`` can be held low at any time. Writes then wait in the
+block's queue and reads go on at their fixed delay. ``scan_en`` must be held
+at 0 in functional operation.
+
+Register port and firmware
+--------------------------
+
+Firmware uses the four-phase handshake on ``clk_reg``: it raises ``reg_req``
+with the fields set, waits for ``reg_ack``, drops ``reg_req`` and waits for
+``reg_ack`` to fall. A request that ends with ``reg_error`` high was not
+carried out. Apart from a bad address, that happens only when a core reset
+cuts the request. Firmware then repeats it, and before repeating a ``COMMIT`` it reloads the staging words, because the
+staging register is undefined after a core reset. A commit cut by the reset
+may have written some channels and not others, so the repeat is needed even
+if the old table entry looks unchanged.
+
+The tables hold unknown words after power-up, and a scan test can change
+them. Firmware loads every variant in use and every region-map entry before
+the unit starts traffic. A variant is written macro by macro, so a region can
+only be moved safely in this order:
+
+1. Write the new variant at an address that no region uses. For each matrix
+   macro m (0 to 3), write ``STAGE0`` to ``STAGE7`` with its 256-bit word and
+   then ``COMMIT`` with target m and the variant address.
+2. Point the region-map entries at it. For each region, write ``STAGE0`` and
+   ``STAGE1`` with the 64-bit entry and then ``COMMIT`` with target 4 and the
+   region index.
+
+Lines in flight use each table entry as it stands at their own slot, so
+traffic can run while the tables are loaded this way.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views of the top level under
+``build/views/horsefly_ecc/``. The netlist and the parasitics include the
+eight slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the routed block with the slices and SRAM macros merged in
+   * - LEF
+     - abstract with pins, blockages on M1 to M9 and the M9 power pins
+   * - Liberty
+     - timing model at SS (0.63 V, 100 C), TT and FF
+   * - netlist
+     - Verilog of the top and the slice, with the ``ecc_slice`` hierarchy kept
+   * - SPEF
+     - parasitics of the top and of the slice
+   * - SDC
+     - one file a mode, ``func`` and ``shift``
+
+The SRAM views in the kit are typical-only, so figures on paths through the
+macros are estimates at the SS and FF corners. Sign-off times setup at SS and
+hold at SS and FF. The TT model is given for the chip's own estimates.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - ``unit_*`` (channel p above the block's column p) and
+       ``clk_core`` at the middle
+   * - south
+     - ``dram_*`` (channel p below column p)
+   * - west
+     - ``reg_*``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``
+   * - east
+     - ``scan_en``, ``scan_in[63:0]``, ``scan_out[63:0]``
+
+The chip's logic may take 400 ps of the cycle at the unit ports, 550 ps at
+the DRAM ports and 4.0 ns at the register port. These are the input and
+output delays of the block's SDC.
+
+Power
+-----
+
+The block's grid is M8 and M9 over the whole die, and the block routes signals
+on M1 to M7, so no chip signal crosses it. The chip's supply bumps land on the
+block's M9 straps, one source point a bump, with each rail's bumps 40 um
+apart. The block's static IR limit of 3% per rail is counted from those
+bumps, so the drop in the package and the chip's own grid comes on top of it.

@@ -1,0 +1,529 @@
+Horsefly-ECC specification
+==========================
+
+Horsefly-ECC sits in a near-memory MRDIMM buffer between the compute unit and
+the DRAM controller data paths of four pseudo-channels. The unit writes lines
+that the host later reads through its own memory controller, so every line
+must carry the host's chipkill check symbols, and the unit's reads of host
+data are checked against the same code. The block is built in ASAP7 for
+``clk_core`` at 1.0 GHz as eight identical hardened slices (``ecc_slice``,
+instances ``u_slice_0`` to ``u_slice_7``) under one top level
+(``horsefly_ecc``). It holds about 192,000 cells and 40 SRAM macros.
+
+What the ports and registers do is given in *Horsefly-ECC interface*. This
+document explains how the design does it and where its sizes and margins
+come from.
+
+Function
+--------
+
+The host code is RS(10,8) over GF(2^8), with one symbol per x4 device per beat
+pair, so each codeword has 64 data bits and 16 check bits. Firmware derives
+the host's bit-level check matrix H and loads it into the tables. Check bit j
+of a codeword is the XOR over i of ``H[j][i] AND d[i]``.
+
+On the way to DRAM we compute the 16 check bits of each codeword and scatter
+the ten symbols over the devices through a permutation. On the way back we
+gather the symbols into logical order, compute the same product from the data
+bytes and XOR in the received check bits. The result is the syndrome, and a
+nonzero syndrome in any codeword poisons the line and is logged. Since encode
+and syndrome are the same product, one AND-XOR array per lane serves both
+directions behind a 64-bit direction mux. The ``CHECK_ARRAYS`` parameter of
+the slice gives two arrays a lane instead (one for each direction). It is set
+at the first synthesis.
+
+Pseudo-channel p (0 to 3) is served by slices 2p and 2p+1. Slice 2p takes
+codewords 0 and 1 of each line and slice 2p+1 codewords 2 and 3. Each slice
+has two lanes, one codeword each. Every slice contains the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - content
+   * - region map
+     - one 256x64 SRAM (``fakeram_256x64``), indexed by the region
+       ``{bank[4:0], row[2:0]}``, giving the variant and device permutation
+   * - matrix bank
+     - four 64x256 SRAMs (``fakeram7_64x256``), 64 variants of the
+       1,024-bit matrix. Macro m holds check bits 4m to 4m+3
+   * - check arrays
+     - one AND-XOR array a lane (or two, see above)
+   * - device remap
+     - a 10x10 symbol crossbar in each direction
+   * - staging register
+     - 256 bits, loaded 32 bits at a time from the register port
+
+The bus layouts, the region-map entry and the matrix word are tabled in
+*Horsefly-ECC interface*, section "Data format". A permutation value above 9
+drives zero onto that device on writes and contributes nothing on reads, and
+two devices naming one symbol are ORed on reads. We defined this so that a bad
+table never produces an unknown value.
+
+The project keeps its own simulation models of both SRAMs, with a plain
+overwrite on write. The kit's ``fakeram_256x64`` model ORs a write into the
+old word, and ``fakeram7_64x256`` has only an empty stub.
+
+Pipeline and latency
+--------------------
+
+Each channel's two slices run in lockstep under one channel controller in the
+top. Inside a slice the stages are counted from the table slot S0, the edge at
+which the region map captures the address. A write reaches its slot at T1,
+straight from the top's input register. A read reaches it at T2, because it
+first lands in the slice's DRAM-side input register.
+
+S1 registers the logical data. For a write that is the data as it came in.
+For a read it is the data gathered to logical order and the received check
+bits, using the region entry straight from the region map's output. At the
+same edge the matrix macros capture the variant, also straight from the region
+map's output. S2 registers the array output (check bits or syndrome). S3 is
+the slice's output register, where writes are scattered to device order and
+reads carry data and poison. The top's output register follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - write (unit to DRAM)
+     - read (DRAM to unit)
+   * - T0
+     - top input register
+     - top input register
+   * - T1
+     - slice input register and slot S0 (region map captures the address)
+     - slice DRAM-side input register
+   * - T2
+     - S1 data registered, matrix captures the variant
+     - slot S0
+   * - T3
+     - S2 array output (check bits)
+     - S1 gathered data and received check bits, matrix captures the variant
+   * - T4
+     - S3 device order, slice output register
+     - S2 array output (syndrome)
+   * - T5
+     - top output register (head of the write queue)
+     - S3 data and poison, slice output register
+   * - T6
+     -
+     - top output register
+
+Writes carry the permutation from the region map's output beside the data
+until S3. With both outputs of the channel ready the latency is fixed at 5
+cycles for writes and 6 for reads. The DRAM controller allows at most 8 each
+way, with both SRAM reads and the port registers included. The two spare
+cycles are kept for a repeater stage that placement may need on the longest
+wires. Such a stage changes the latencies in *Horsefly-ECC interface* and is
+entered there first.
+
+The top carries each read's region index beside the line, so that the error
+log can record it. The line's poison is the OR of the two slices' poison, and
+each channel counts poisoned lines in a 32-bit saturating counter beside the
+region of the last one.
+
+Flow control and the slot rule
+------------------------------
+
+Read returns are never refused outside reset and a stall, because the DRAM
+controller schedules them against the fixed delay. A channel stalls only when
+its unit read output holds two lines (the output register and one skid entry)
+that the unit has not taken. The stall is a top register (``hold`` at the
+slice) set from the cycle after the second line arrives. It freezes the top's
+stages and closes the pipeline clock gate of both slices, so that no register
+and no SRAM of the channel sees an edge. The SRAM outputs then keep the words
+they read. A re-read could not promise that, since the matrix address comes
+straight from the region map's output. Because ``hold`` is registered it has a
+whole cycle to reach the gate enables. A stall also delays writes. Buffers
+for every line in flight would avoid that at about 17,000 flops, so instead
+the unit must keep ``unit_rd_ready`` high while it has reads outstanding.
+
+The DRAM write output never stalls the channel. A DRAM controller may hold
+``dram_wr_ready`` low during a read burst, and if that froze both directions
+read returns would be lost or the channel would hang. The write output is
+therefore a six-entry queue per channel whose head is the output port
+register. A credit count lets a unit write in only while fewer than six writes
+are outstanding, so the queue cannot overflow. Six covers the 5-cycle write
+latency plus the cycle of the output transfer, which is what full rate needs.
+A write accepted at edge a is taken at a+6 at the earliest, so six writes are
+outstanding in every cycle of a full-rate stream. The queue costs 4 x 6 x 321
+= 7,704 flops in the top, of which the output register and skid entry that
+it replaces were 2,568.
+
+Every edge gives the region-map slot to at most one user. At an advancing edge
+that user is a write in the top's input register, a read in the slice's
+DRAM-side input register, or a table commit. A unit write is refused while a
+read return sits in the top's DRAM-side input register and has not moved on,
+whatever stalls come between. For example, a read accepted at edge 10 with
+edge 11 held moves on at edge 12 and takes its slot at 13, so a write must not
+be accepted at 12. ``unit_wr_ready`` is low for the whole time the read waits.
+The slice asserts that no two users meet at one slot.
+
+A commit takes a slot in which the controller refuses the unit write and no
+read return arrives at the slot. Read returns fill at most 80% of slots on a
+12,800 MT/s part (102.4 of the 128 bytes a cycle), so such a slot comes. The
+region map is written at the slot edge. A matrix macro is written one
+advancing edge later, where that slot's matrix access would have fallen, so a
+matrix write never takes the matrix access of a read in flight.
+
+``unit_wr_ready`` is computed from registers only. Three paths cross the die
+in one cycle and have budgets of their own: the DRAM-side read valid into the
+unit-side ready register (about 420 ps for 235 um), the stall from the skid
+state to the input readies and the slice gate enables, and the channel
+controllers' terms to the root gate enable registers.
+
+Slice boundary
+~~~~~~~~~~~~~~
+
+The slice's ``unit_wr_*``, ``dram_rd_*`` and ``cfg_commit_*`` inputs come
+straight from top registers and are sampled only at advancing edges (those
+with ``hold`` low in the cycle before). ``hold`` is a top register that closes
+the slice's pipeline gate. ``cfg_stage_*`` writes the staging register at the
+next edge through a gate of its own, whether or not ``hold`` is high. Every
+slice output is a register. The slice's input and output delays are set
+from these rules.
+
+Tables and registers
+--------------------
+
+The register port, the register map and the order of table commits against
+traffic are given in *Horsefly-ECC interface*, sections "Register port" and
+"Where requests meet". Firmware writes the 256-bit staging word as eight
+32-bit writes, which the top broadcasts to the staging register of every
+slice. A write of ``COMMIT`` then writes the region map or one matrix macro at
+one address in all eight slices, and ``reg_ack`` returns when all four
+channels have written.
+
+The register port is a four-phase ``reg_req``/``reg_ack`` handshake on
+``clk_reg``. The register side holds the address, direction and data in
+registers, forwards the request as a level that is synchronized into
+``clk_core``, and raises ``reg_ack`` when the core side's done level comes
+back through a synchronizer. The core side latches address and data when it
+takes a request, and a commit that it has started always completes. The
+holding registers are stable while the levels cross, so they need no
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - scheme
+   * - ``rst_core_n``, ``rst_reg_n``
+     - into its own domain
+     - two-flop synchronizer
+   * - forwarded request
+     - ``clk_reg`` to ``clk_core``
+     - two-flop synchronizer, four-phase
+   * - done
+     - ``clk_core`` to ``clk_reg``
+     - two-flop synchronizer, four-phase
+   * - address, direction, write data
+     - ``clk_reg`` to ``clk_core``
+     - held by the handshake
+   * - read data, error
+     - ``clk_core`` to ``clk_reg``
+     - held by the handshake
+   * - core reset flag and its acknowledge
+     - both ways
+     - two-flop synchronizers, four-phase
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - serves
+   * - ``clk_core``
+     - 1.0 ns (``func``), 10 ns (``shift``)
+     - the datapath, the tables and the core side of the register port
+   * - ``clk_reg``
+     - 10 ns, asynchronous to ``clk_core``
+     - the register side of the register port
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and an
+uncertainty of 30 ps for setup and 8 ps for hold. In the ``shift`` mode every
+clock runs at 10 ns and ``scan_en`` is held at 1. The port budgets are 400 ps
+for the unit ports (north edge, where the unit abuts), 550 ps for the DRAM
+ports (south edge) and 4.0 ns for the register port (west edge). Every input
+lands in a register near its pin and every output leaves one.
+
+``clk_core`` enters at the middle of the north edge and is distributed in the
+top's channels to the eight root gates and to the top's own leaves. Each slice
+builds its own tree from its clock pin. The skew limit holds across the
+hierarchy, with the 40 macro clock pins included, so the top's leaves are
+balanced to the slices' insertion delay. ``clk_reg`` serves only the register
+side at the west edge.
+
+Resets
+------
+
+Each reset has a two-flop synchronizer in its own domain, and the flops behind
+it use synchronous resets, because ASAP7 has no scan flop with an asynchronous
+reset. No port accepts a transfer while the logic behind it is in reset. The
+ready outputs fall in the same cycle as the synchronized reset asserts, before
+the registers behind them are cleared. What the ports show is given in
+*Horsefly-ECC interface*, section "Resets".
+
+A reset of ``clk_core`` alone clears the top's valid registers, channel
+controllers, credit counts, stall state, error counters and ``CONTROL``. It
+opens every root gate so that each slice clears its reset register and valid
+pipeline. Lines in flight are lost. The data registers, the staging registers
+and the tables are not reset. The register side keeps running. A core-side
+flag, set by the core reset (its reset value is 1), is held until the
+register side has seen it through a synchronizer and acknowledged it in a
+four-phase exchange. A request open at that time ends with ``reg_error``
+high. The register side forwards nothing while the flag is set, and the core
+side takes no request until it has seen the forwarded request low. Firmware
+then reloads staging and repeats the request. Note that a commit cut by a core
+reset may have written some channels and not others.
+
+A reset of ``clk_reg`` alone clears the register side's handshake state,
+``reg_ack`` and ``reg_error``. The core side and all traffic run on, and a
+request that the core side has taken is carried out. After the reset the
+register side forwards no new request until it sees the core side idle
+through a synchronizer, so an acknowledge still owed to an old request cannot
+complete a new one. The register side's address and data holding registers
+are not reset, so a ``clk_reg`` reset cannot change data that the core side
+may be latching.
+
+The minimum length of each reset covers every clock, pipeline and handshake
+that it must clear. We count edges of the clock concerned from the first edge
+that samples the reset asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``rst_core_n``
+     - ``rst_reg_n``
+   * - first synchronizer flop, plus one edge if it goes metastable
+     - 2
+     - 2
+   * - second synchronizer flop, synchronized reset asserted
+     - 1
+     - 1
+   * - registers behind the synchronizer clear (in the core, the root gate
+       enable register sets)
+     - 1
+     - 1
+   * - slice reset register, through the opened root gate
+     - 1
+     -
+   * - slice pipeline gate open, slice valid registers clear
+     - 1
+     -
+   * - total
+     - 6
+     - 4
+
+Both resets are specified at 10 cycles of their clock (10 ns and 100 ns). For
+``rst_core_n`` that leaves room for a retiming stage that placement may add on
+the reset path to the far slices, and we keep the same count for
+``clk_reg`` to have one rule. After release the root gates stay enabled for
+the slice's reset depth, so that each slice also sees the release.
+
+Clock gating
+------------
+
+While the unit is idle, host traffic bypasses the block, and the DIMM's
+standby budget needs the slice clocks gated near the root. Each slice
+therefore has one integrated clock gate in the top, placed beside the slice's
+clock pin. Its enable is a register, loaded one edge ahead, which is on
+while:
+
+- the channel has a valid port register, a line in flight or a pending table
+  write
+- a staging word is being broadcast
+- the synchronized core reset is asserted, and for the slice's reset depth
+  after it
+- the slice's bit in ``CONTROL`` is set
+
+A transfer accepted at edge a thus opens the gate for edge a+1. Inside the
+slice the pipeline gate feeds the stage registers and the five SRAMs and is
+closed by ``hold``. The staging gates (one a 32-bit word) open only for a
+broadcast word, and the output registers load through gates opened by their
+valid. In the top, data registers load through gates on accept. With no
+traffic only the top's clock trunk up to the root gates, the valid registers,
+the channel controllers, the synchronizers and the ``clk_reg`` logic stay
+clocked. Every gate takes ``scan_en`` on its test enable.
+
+The cost of root gating is in the clock tree. All 40 macro clock pins sit
+behind the root gates, and the top's own leaves must be balanced to the
+gate's delay plus the slice's insertion delay.
+
+Scan
+----
+
+Chains are per clock domain and hold at most about 500 flops. Each slice has
+four chains on its own ``scan_in[3:0]`` and ``scan_out[3:0]`` ports, stitched
+after placement. The top has 64 scan ports on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - contents
+     - flops (estimate)
+   * - 0 to 31
+     - chain c of slice s is chain 4s+c
+     - about 1,550 a slice, about 390 a chain
+   * - 32 to 62
+     - the top's ``clk_core`` flops
+     - about 12,500, about 400 a chain
+   * - 63
+     - the top's ``clk_reg`` flops
+     - about 100
+
+ASAP7 scan flops have only an inverted output, so each flop of a chain
+inverts the shifted data once. The parity of a chain is its flop count plus
+the inverters that stitching leaves in it, and the scan shift simulation
+predicts every chain's output from both. The ECO's new flops join existing
+chains.
+
+Partitions and floorplan
+------------------------
+
+The die is 2:1 with the long edges north and south. The slices stand in two
+rows of four, all in the same orientation, with channels of at most 12 um
+between them. Column p serves pseudo-channel p, with slice 2p in the north row
+and 2p+1 in the south row. The unit-side pins of channel p are on the north
+edge above column p and the DRAM-side pins on the south edge below it. A thin
+north band holds the unit-side port registers, a south band the DRAM-side
+ones and the write queues, the horizontal channel between the rows the
+channel controllers, and a west strip the register port.
+
+Every slice takes unit-side data at its north edge and DRAM-side data at its
+south edge. The far row's wires run on M7 over the near row's slice, which
+routes only up to M6. That is about 330 signal wires over a 136 um slice,
+which has about 2,100 vertical M7 tracks at the 64 nm pitch.
+
+Inside a slice the four matrix macros stand in two columns facing a central
+channel. The left column is flipped so that all read pins face the channel.
+Each 64x256 macro is 33.25 x 46.8 um, with its 256 read pins on M4 along 12.3
+um of one long edge, so the macro channel and the pin access carry the
+congestion, right where the arrays sit. The lanes' arrays are placed in that
+channel next to the read pins, macro m feeding the four check bits it holds.
+The region map macro sits at the south end of the channel beside the
+crossbars. Unit-side stages run along the north edge and DRAM-side stages
+along the south edge. Clock, reset, control, configuration and scan pins are
+on the west edge, which is the same for both rows.
+
+Power grid
+----------
+
+The top's grid is M8 and M9 over the whole die, with M1 and M2 rails and M5
+and M6 straps in the bands and channels. It reaches each slice's M6 power pins
+through M7. The slices use M1 to M6, with M5 and M6 straps over the macros to
+meet their M4 rails. The top is fed at the buffer's bump sites over the block,
+one source point a bump on M9, with each rail's bumps 40 um apart.
+
+Budgets
+-------
+
+The figures here that rest on the typical-only SRAM views are estimates until
+a routed run measures them.
+
+Timing of the array stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tight path runs from the matrix macros' clock through the AND-XOR array to
+the array output register (S1 to S2). The data side comes from the S1
+register and arrives early, so the matrix bits set the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - SRAM clock to output, 218 ps plus 10% for the typical-only view
+     - 240
+   * - matrix bit to both lanes (wire and fanout)
+     - 60
+   * - AND2
+     - 45
+   * - six XOR2 levels for 64 products, at 58 ps
+     - 348
+   * - XOR of the received check bits (reads)
+     - 58
+   * - register setup and setup uncertainty
+     - 60
+   * - kept for the ECO's XOR on the array output register
+     - 60
+   * - total
+     - 871
+   * - left for OCV and local skew out of 1,000
+     - 129
+
+The reserve of 60 ps is kept as routed setup slack on every array output
+register in the base revision, because the ECO adds one XOR2 there and an RVT
+XOR2 at SS takes 46 to 58 ps. The variant path from the region map's output
+to the matrix address (240 ps, a mux, wire and a 50 ps setup) and the read
+crossbar into S1 have several hundred picoseconds to spare.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Utilization counts standard cells (taps included, fill and decap excluded)
+plus macros over the core area, on the routed slice, as the sign-off figure
+does. A slice of 22,000 cells is about 2,700 um2 of standard cells once
+routed, and its macros are 4 x 1,556 + 702 = 6,927 um2. At 52% the core is
+(2,700 + 6,927) / 0.52 = 18,500 um2, about 136 x 136 um. The die is then
+about 4 x 136 + 3 x 12 + 18 = 598 um wide and 2 x 136 + 12 + 14 = 298 um
+high, with 12 um channels.
+
+The write queues add 5,136 scan flops to the south band beside what the
+earlier sizing held, about 1,900 um2 of flops at 0.36 um2 each. The south
+band will grow by a few microns, and the die with it to keep 2:1. All these
+sizes are redone from the first full pass and set at RTL freeze.
+
+The planned sizes are 22,000 cells a slice and about 16,000 at the top. The
+top's figure grows with the write queue and will be corrected from the first
+synthesis.
+
+IR drop
+~~~~~~~
+
+The static limit of 3% per rail is shared out, because the drops of the two
+levels add. The top takes 2.0%, since it carries the whole block's current
+from the bumps. Each slice takes 1.0%, since it is fed at every M6 strap
+and its currents travel only a short way. The macros are counted at 3.0 mW
+a 64x256 macro and 2.0 mW a 256x64 macro, which is 14 mW a slice and 112 mW
+for the block.
+
+Skew, SLVT, idle power and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - value and derivation
+   * - ``clk_core`` skew
+     - 100 ps across the hierarchy, with the macros' clock pins included
+   * - SLVT
+     - at most 28% of cells at each level, counted on the routed netlist of
+       the slice and of the top
+   * - idle power
+     - standard cells only, the idle run against the workload run, at most
+       15%. Idle leaves a few hundred flops and the clock trunk running out of
+       about 25,000 flops
+   * - throughput
+     - 8 slices x 2 lanes x 8 bytes = 128 bytes a cycle, against 102.4 for the
+       12,800 MT/s part. The workload run prints ``FIGURE bytes_per_cycle N``
+   * - latency
+     - 5 cycles for writes and 6 for reads, against a limit of 8
+
+Room for the ECO
+----------------
+
+The next controller stepping inverts both check symbols in regions that
+firmware marks. The ECO carries region-map bit 63 beside the variant for three
+stages and XORs it into both lanes' array outputs, about 40 cells and three
+flops a slice. The base revision keeps the 60 ps above, keeps the placement
+density near the array output registers and the variant pipeline below the
+slice average so that new cells fit, and leaves bit 63 of the region map
+output unused.
