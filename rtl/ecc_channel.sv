@@ -1,0 +1,324 @@
+// Controller and port registers of one pseudo-channel, in front of its two
+// slices. Accepted lines wait one edge in the input registers, pass the slice
+// pipeline, and land in the unit read output (with one skid entry) or the DRAM
+// write queue. A full skid entry is the channel stall: it holds every top
+// register and closes the slices' pipeline gates. We track the slice pipeline
+// with valid bits of our own, so that commits find a free region-map slot and
+// the root clock gates open only while the slices have work.
+module ecc_channel (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // unit side
+  input  logic         unit_wr_valid,
+  output logic         unit_wr_ready,
+  input  logic [7:0]   unit_wr_region,
+  input  logic [255:0] unit_wr_data,
+  output logic         unit_rd_valid,
+  input  logic         unit_rd_ready,
+  output logic         unit_rd_poison,
+  output logic [255:0] unit_rd_data,
+
+  // DRAM side
+  input  logic         dram_rd_valid,
+  output logic         dram_rd_ready,
+  input  logic [7:0]   dram_rd_region,
+  input  logic [319:0] dram_rd_data,
+  output logic         dram_wr_valid,
+  input  logic         dram_wr_ready,
+  output logic [319:0] dram_wr_data,
+
+  // configuration
+  input  logic         stage_request,
+  input  logic         commit_request,
+  output logic         commit_busy,
+  input  logic [1:0]   clock_force,
+  input  logic         count_clear,
+  output logic [31:0]  error_count,
+  output logic [7:0]   error_region,
+
+  // both slices
+  output logic [1:0]   slice_clock_enable,
+  output logic         slice_hold,
+  output logic         slice_stage_valid,
+  output logic         slice_commit_valid,
+  output logic         slice_unit_wr_valid,
+  output logic [7:0]   slice_unit_wr_region,
+  output logic [255:0] slice_unit_wr_data,
+  input  logic [1:0]   slice_unit_rd_valid,
+  input  logic [1:0]   slice_unit_rd_poison,
+  input  logic [255:0] slice_unit_rd_data,
+  output logic         slice_dram_rd_valid,
+  output logic [7:0]   slice_dram_rd_region,
+  output logic [319:0] slice_dram_rd_data,
+  input  logic [1:0]   slice_dram_wr_valid,
+  input  logic [319:0] slice_dram_wr_data
+);
+
+  logic         hold;
+  logic         advance;
+
+  logic         write_accept;
+  logic         write_clk;
+  logic         write_valid;
+  logic [7:0]   write_region;
+  logic [255:0] write_data;
+
+  logic         read_accept;
+  logic         read_clk;
+  logic         read_valid;
+  logic [7:0]   read_region;
+  logic [319:0] read_data;
+
+  logic [3:0]   write_flight;
+  logic [4:0]   read_flight;
+  logic [7:0]   flight_region [5];
+
+  logic         accept_seen;
+  logic         write_taken;
+  logic [2:0]   credit_count;
+  logic [2:0]   outstanding;
+  logic         credit_open;
+
+  logic         commit_pending;
+  logic         commit_load;
+  logic         commit_valid;
+  logic         commit_flight;
+
+  logic         stage_valid;
+  logic         slice_busy_next;
+  logic [1:0]   root_enable;
+
+  logic         line_valid;
+  logic         line_poison;
+  logic         poison_event;
+
+  assign advance = !hold;
+
+  // ready outputs
+  // Both readies are a few gates from registers. The synchronized reset takes
+  // them low in its first cycle, before the registers behind them clear.
+  assign unit_wr_ready = rst_n && !hold && !read_valid && credit_open && !commit_pending;
+  assign dram_rd_ready = rst_n && !hold;
+
+  // unit write input register
+  assign write_accept = unit_wr_valid && unit_wr_ready;
+
+  ecc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_accept),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_region <= unit_wr_region;
+    write_data <= unit_wr_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else if (advance) begin
+      write_valid <= write_accept;
+    end
+  end
+
+  // DRAM read input register
+  assign read_accept = dram_rd_valid && dram_rd_ready;
+
+  ecc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_accept),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_region <= dram_rd_region;
+    read_data <= dram_rd_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else if (advance) begin
+      read_valid <= read_accept;
+    end
+  end
+
+  // slice pipeline tracking
+  // write_flight[k] and read_flight[k] mirror the slices' stage after edge
+  // T(k+1), so the last bit of each is the slices' output register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_flight <= '0;
+      read_flight <= '0;
+      commit_flight <= 1'b0;
+    end else if (advance) begin
+      write_flight <= {write_flight[2:0], write_valid};
+      read_flight <= {read_flight[3:0], read_valid};
+      commit_flight <= commit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      flight_region[0] <= read_region;
+      for (int k = 1; k < 5; k++) begin
+        flight_region[k] <= flight_region[k-1];
+      end
+    end
+  end
+
+  // write credits
+  // The count lags the ports by one edge, so the accept and take of the last
+  // edge are added back here. Six credits match the six queue entries.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_seen <= 1'b0;
+      credit_count <= '0;
+    end else begin
+      accept_seen <= write_accept;
+      credit_count <= outstanding;
+    end
+  end
+
+  assign outstanding = credit_count + 3'(accept_seen) - 3'(write_taken);
+  assign credit_open = outstanding < 3'd6;
+
+  // table commit
+  // A pending commit refuses unit writes, so the slot after the next
+  // advancing edge is free of writes. It loads when no read return waits in
+  // the input register, as that read would take the same slot.
+  assign commit_load = commit_pending && advance && !read_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+    end else if (commit_request) begin
+      commit_pending <= 1'b1;
+    end else if (commit_load) begin
+      commit_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+    end else if (advance) begin
+      commit_valid <= commit_load;
+    end
+  end
+
+  assign commit_busy = commit_pending || commit_valid || commit_flight;
+
+  // staging broadcast
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= stage_request;
+    end
+  end
+
+  // root clock gate enables
+  // The enable registers look one cycle ahead at the slice pipeline. Lines in
+  // the input registers come from the ports in the same cycle, so their valid
+  // bits are added after the registers. While the reset is asserted the gates
+  // stay open, and the registered enable keeps them open for the first edge
+  // after it, which releases the slices' own reset register.
+  assign slice_busy_next = advance ? (write_valid || (|write_flight[2:0]) || read_valid
+                                      || (|read_flight[3:0]) || commit_valid || commit_pending)
+                                   : ((|write_flight) || (|read_flight) || commit_valid
+                                      || commit_flight || commit_pending);
+
+  always_ff @(posedge clk) begin
+    root_enable[0] <= slice_busy_next || stage_request || !rst_n || clock_force[0];
+    root_enable[1] <= slice_busy_next || stage_request || !rst_n || clock_force[1];
+  end
+
+  assign slice_clock_enable[0] = root_enable[0] || write_valid || read_valid;
+  assign slice_clock_enable[1] = root_enable[1] || write_valid || read_valid;
+
+  // to the slices
+  assign slice_hold = hold;
+  assign slice_stage_valid = stage_valid;
+  assign slice_commit_valid = commit_valid;
+  assign slice_unit_wr_valid = write_valid;
+  assign slice_unit_wr_region = write_region;
+  assign slice_unit_wr_data = write_data;
+  assign slice_dram_rd_valid = read_valid;
+  assign slice_dram_rd_region = read_region;
+  assign slice_dram_rd_data = read_data;
+
+  // unit read output
+  // A held slice output stays valid, so lines are taken only at advancing edges.
+  assign line_valid = slice_unit_rd_valid[0] && advance;
+  assign line_poison = |slice_unit_rd_poison;
+
+  ecc_read_output u_read_output (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .line_valid     (line_valid),
+    .line_poison    (line_poison),
+    .line_data      (slice_unit_rd_data),
+    .unit_rd_valid  (unit_rd_valid),
+    .unit_rd_ready  (unit_rd_ready),
+    .unit_rd_poison (unit_rd_poison),
+    .unit_rd_data   (unit_rd_data),
+    .hold           (hold)
+  );
+
+  // DRAM write queue
+  ecc_dram_queue u_dram_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .push          (slice_dram_wr_valid[0] && advance),
+    .push_data     (slice_dram_wr_data),
+    .dram_wr_valid (dram_wr_valid),
+    .dram_wr_ready (dram_wr_ready),
+    .dram_wr_data  (dram_wr_data),
+    .taken         (write_taken)
+  );
+
+  // poisoned lines
+  assign poison_event = line_valid && line_poison;
+
+  ecc_error_counter u_error_counter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (count_clear),
+    .event_valid  (poison_event),
+    .event_region (flight_region[4]),
+    .count        (error_count),
+    .region       (error_region)
+  );
+
+  // hazards
+  slot_single_user : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    advance |-> $onehot0({write_valid, read_flight[0], commit_valid})
+  );
+
+  credit_limit : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    outstanding <= 3'd6
+  );
+
+  slices_in_step : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    slice_unit_rd_valid[0] == slice_unit_rd_valid[1]
+    && slice_dram_wr_valid[0] == slice_dram_wr_valid[1]
+  );
+
+  slice_outputs_tracked : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    slice_unit_rd_valid[0] == read_flight[4]
+    && slice_dram_wr_valid[0] == write_flight[3]
+  );
+
+endmodule

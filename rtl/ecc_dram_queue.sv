@@ -1,0 +1,115 @@
+// DRAM write queue of six lines. The head is the output port register, and
+// five more lines wait in a ring behind it. A line goes straight to the head
+// when the head is free and the ring is empty, so an empty queue adds no
+// latency. The credit count in the channel keeps the queue from overflowing.
+module ecc_dram_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         push,
+  input  logic [319:0] push_data,
+
+  output logic         dram_wr_valid,
+  input  logic         dram_wr_ready,
+  output logic [319:0] dram_wr_data,
+
+  output logic         taken
+);
+
+  localparam int RING_DEPTH = 5;
+
+  logic         pop;
+  logic         head_free;
+  logic         head_load;
+  logic         head_clk;
+  logic         ring_read;
+  logic         ring_write;
+  logic [2:0]   ring_count;
+  logic [RING_DEPTH-1:0] read_pointer;
+  logic [RING_DEPTH-1:0] write_pointer;
+  logic [319:0] ring_data [RING_DEPTH];
+  logic [319:0] ring_head;
+
+  assign pop = dram_wr_valid && dram_wr_ready;
+  assign head_free = !dram_wr_valid || pop;
+  assign ring_read = head_free && (ring_count != '0);
+  assign head_load = ring_read || (head_free && push);
+  assign ring_write = push && !(head_free && (ring_count == '0));
+
+  // head, the output register
+  ecc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    dram_wr_data <= (ring_count != '0) ? ring_head : push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dram_wr_valid <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      dram_wr_valid <= head_load || !head_free;
+      taken <= pop;
+    end
+  end
+
+  // ring
+  for (genvar e = 0; e < RING_DEPTH; e++) begin : g_entry
+    logic         entry_clk;
+    logic [319:0] entry;
+
+    ecc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (ring_write && write_pointer[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
+    end
+
+    assign ring_data[e] = entry;
+  end
+
+  // The pointers are one-hot, so the read is a plain AND-OR over the entries.
+  always_comb begin
+    ring_head = '0;
+    for (int e = 0; e < RING_DEPTH; e++) begin
+      ring_head = ring_head | (ring_data[e] & {320{read_pointer[e]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_count <= '0;
+      read_pointer <= RING_DEPTH'(1);
+      write_pointer <= RING_DEPTH'(1);
+    end else begin
+      ring_count <= ring_count + 3'(ring_write) - 3'(ring_read);
+      if (ring_read) begin
+        read_pointer <= {read_pointer[RING_DEPTH-2:0], read_pointer[RING_DEPTH-1]};
+      end
+      if (ring_write) begin
+        write_pointer <= {write_pointer[RING_DEPTH-2:0], write_pointer[RING_DEPTH-1]};
+      end
+    end
+  end
+
+  pointers_one_hot : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot(read_pointer) && $onehot(write_pointer)
+  );
+
+  no_overflow : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    ring_write |-> (ring_count < 3'(RING_DEPTH)) || ring_read
+  );
+
+endmodule

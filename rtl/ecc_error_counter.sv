@@ -1,0 +1,28 @@
+// Poisoned-line count of one channel, saturating, and the last line's region
+module ecc_error_counter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        event_valid,
+  input  logic [7:0]  event_region,
+  output logic [31:0] count,
+  output logic [7:0]  region
+);
+
+  // A clear in the same cycle as a poisoned line acts first, so the line counts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      region <= '0;
+    end else if (clear) begin
+      count <= 32'(event_valid);
+      region <= event_valid ? event_region : 8'd0;
+    end else if (event_valid) begin
+      if (count != '1) begin
+        count <= count + 32'd1;
+      end
+      region <= event_region;
+    end
+  end
+
+endmodule

@@ -1,0 +1,83 @@
+// Unit read output register with one skid entry. The skid entry is filled
+// only when the unit did not take the output register, and its valid bit is
+// the channel stall: while it is set no line may arrive, and it empties at the
+// edge where the unit takes the output register.
+module ecc_read_output (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         line_valid,
+  input  logic         line_poison,
+  input  logic [255:0] line_data,
+
+  output logic         unit_rd_valid,
+  input  logic         unit_rd_ready,
+  output logic         unit_rd_poison,
+  output logic [255:0] unit_rd_data,
+
+  output logic         hold
+);
+
+  logic         pop;
+  logic         output_load;
+  logic         skid_load;
+  logic         output_clk;
+  logic         skid_clk;
+  logic         skid_poison;
+  logic [255:0] skid_data;
+
+  assign pop = unit_rd_valid && unit_rd_ready;
+  assign output_load = hold ? pop : (line_valid && (!unit_rd_valid || pop));
+  assign skid_load = line_valid && unit_rd_valid && !pop;
+
+  // output register
+  ecc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    unit_rd_data <= hold ? skid_data : line_data;
+  end
+
+  // Poison is low while valid is low, so it clears with valid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_rd_valid <= 1'b0;
+      unit_rd_poison <= 1'b0;
+    end else if (output_load) begin
+      unit_rd_valid <= 1'b1;
+      unit_rd_poison <= hold ? skid_poison : line_poison;
+    end else if (pop) begin
+      unit_rd_valid <= 1'b0;
+      unit_rd_poison <= 1'b0;
+    end
+  end
+
+  // skid entry
+  ecc_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_poison <= line_poison;
+    skid_data <= line_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else if (skid_load) begin
+      hold <= 1'b1;
+    end else if (pop) begin
+      hold <= 1'b0;
+    end
+  end
+
+endmodule
