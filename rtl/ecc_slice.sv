@@ -4,7 +4,7 @@
 // pipeline clock gate stops every stage register and both SRAM clocks while
 // hold is high, so a held transfer keeps the SRAM words it read.
 module ecc_slice #(
-  parameter int CHECK_ARRAYS = 1
+  parameter int CHECK_ARRAYS = 2
 ) (
   // west: clock, reset, scan
   input  logic         clk_core,

@@ -4,7 +4,7 @@
 // device order on the way into S3. With CHECK_ARRAYS = 1 a single array takes
 // either direction's data through a 64-bit mux; with 2 each direction has its own.
 module ecc_slice_lane #(
-  parameter int CHECK_ARRAYS = 1
+  parameter int CHECK_ARRAYS = 2
 ) (
   input  logic          clk,
   input  logic          write_out_clk,
