@@ -40,8 +40,8 @@ module ecc_slice #(
 );
 
   logic           reset_n;
-  logic           pipe_enable;
-  logic           pipe_clk;
+  logic           pipeline_enable;
+  logic           pipeline_clk;
   logic           write_out_enable;
   logic           write_out_clk;
   logic           read_out_enable;
@@ -82,15 +82,15 @@ module ecc_slice #(
   end
 
   // clock gates
-  assign pipe_enable = !hold || !reset_n;
+  assign pipeline_enable = !hold || !reset_n;
   assign write_out_enable = !hold && write_valid_2;
   assign read_out_enable = !hold && read_valid_2;
 
-  ecc_clock_gate u_pipe_gate (
+  ecc_clock_gate u_pipeline_gate (
     .clk         (clk_core),
-    .enable      (pipe_enable),
+    .enable      (pipeline_enable),
     .test_enable (scan_en),
-    .gated_clk   (pipe_clk)
+    .gated_clk   (pipeline_clk)
   );
 
   ecc_clock_gate u_write_out_gate (
@@ -118,7 +118,7 @@ module ecc_slice #(
   );
 
   // valid and control pipeline
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!reset_n) begin
       write_valid_0 <= 1'b0;
       read_valid_in <= 1'b0;
@@ -147,7 +147,7 @@ module ecc_slice #(
   end
 
   // input and slot registers
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge pipeline_clk) begin
     write_data_0 <= unit_wr_data;
     read_region_in <= dram_rd_region;
     read_data_in <= dram_rd_data;
@@ -168,7 +168,7 @@ module ecc_slice #(
                      | (cfg_commit_address & {8{cfg_commit_valid}});
 
   ecc_map_ram u_map (
-    .clk        (pipe_clk),
+    .clk        (pipeline_clk),
     .enable     (map_enable),
     .write      (map_commit),
     .address    (map_address),
@@ -186,7 +186,7 @@ module ecc_slice #(
     assign matrix_write = matrix_commit_1 && (matrix_macro_1 == 2'(m));
 
     ecc_matrix_ram u_matrix (
-      .clk        (pipe_clk),
+      .clk        (pipeline_clk),
       .enable     (matrix_read || matrix_write),
       .write      (matrix_write),
       .address    (matrix_address),
@@ -200,13 +200,13 @@ module ecc_slice #(
     ecc_slice_lane #(
       .CHECK_ARRAYS (CHECK_ARRAYS)
     ) u_lane (
-      .clk                 (pipe_clk),
+      .clk                 (pipeline_clk),
       .write_out_clk       (write_out_clk),
       .read_out_clk        (read_out_clk),
       .write_data_0        (write_data_0[64*l +: 64]),
       .read_device_0       (read_data_0[80*l +: 80]),
       .map_permutation     (map_word[39:0]),
-      .read_1              (read_valid_1),
+      .read_valid_1        (read_valid_1),
       .matrix              (matrix_word),
       .write_permutation_2 (write_permutation_2),
       .dram_wr_data        (dram_wr_data[80*l +: 80]),
@@ -220,7 +220,7 @@ module ecc_slice #(
 
   // one region-map user a slot
   slot_single_user : assert property (
-    @(posedge pipe_clk) disable iff (!reset_n)
+    @(posedge pipeline_clk) disable iff (!reset_n)
     !(unit_wr_valid && read_valid_in)
     && !(unit_wr_valid && cfg_commit_valid)
     && !(read_valid_in && cfg_commit_valid)

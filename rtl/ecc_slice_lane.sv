@@ -13,7 +13,7 @@ module ecc_slice_lane #(
   input  logic [63:0]   write_data_0,
   input  logic [79:0]   read_device_0,
   input  logic [39:0]   map_permutation,
-  input  logic          read_1,
+  input  logic          read_valid_1,
   input  logic [1023:0] matrix,
   input  logic [39:0]   write_permutation_2,
 
@@ -45,7 +45,7 @@ module ecc_slice_lane #(
     read_check_1 <= read_logical[79:64];
   end
 
-  assign data_1 = read_1 ? read_data_1 : write_data_1;
+  assign data_1 = read_valid_1 ? read_data_1 : write_data_1;
 
   // S2: check bits or syndrome
   if (CHECK_ARRAYS == 1) begin : g_shared
@@ -61,7 +61,7 @@ module ecc_slice_lane #(
 
     // Received check bits count only for a read, so the same register
     // carries the check bits of a write.
-    assign received = read_check_1 & {16{read_1}};
+    assign received = read_check_1 & {16{read_valid_1}};
 
     always_ff @(posedge clk) begin
       code_2 <= product ^ received;
