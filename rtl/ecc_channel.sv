@@ -186,7 +186,11 @@ module ecc_channel (
   end
 
   assign outstanding = credit_count + 3'(accept_seen) - 3'(write_taken);
-  assign credit_open = outstanding < 3'd6;
+
+  // The same test without the sum, as unit_wr_ready is a port output.
+  assign credit_open = (credit_count < 3'd5)
+                     || ((credit_count == 3'd5) && (!accept_seen || write_taken))
+                     || ((credit_count == 3'd6) && !accept_seen && write_taken);
 
   // table commit
   // A pending commit refuses unit writes, so the slot after the next

@@ -19,23 +19,38 @@ module ecc_dram_queue (
 
   localparam int RING_DEPTH = 5;
 
-  logic         pop;
-  logic         head_free;
+  logic         ring_empty;
   logic         head_load;
   logic         head_clk;
   logic         ring_read;
   logic         ring_write;
   logic [2:0]   ring_count;
+  logic [2:0]   count_when_taken;
+  logic [2:0]   count_when_waiting;
   logic [RING_DEPTH-1:0] read_pointer;
   logic [RING_DEPTH-1:0] write_pointer;
   logic [319:0] ring_data [RING_DEPTH];
   logic [319:0] ring_head;
 
-  assign pop = dram_wr_valid && dram_wr_ready;
-  assign head_free = !dram_wr_valid || pop;
-  assign ring_read = head_free && (ring_count != '0);
-  assign head_load = ring_read || (head_free && push);
-  assign ring_write = push && !(head_free && (ring_count == '0));
+  // dram_wr_ready arrives late in the cycle, so each register behind it
+  // chooses between two values made from registers alone.
+  assign ring_empty = ring_count == '0;
+
+  always_comb begin
+    if (dram_wr_ready) begin
+      ring_read = !ring_empty;
+      ring_write = push && !ring_empty;
+      head_load = !ring_empty || push;
+    end else begin
+      ring_read = !dram_wr_valid && !ring_empty;
+      ring_write = push && (dram_wr_valid || !ring_empty);
+      head_load = !dram_wr_valid && (!ring_empty || push);
+    end
+  end
+
+  assign count_when_taken = ring_count + 3'(push && !ring_empty) - 3'(!ring_empty);
+  assign count_when_waiting = ring_count + 3'(push && (dram_wr_valid || !ring_empty))
+                            - 3'(!dram_wr_valid && !ring_empty);
 
   // head, the output register
   ecc_clock_gate u_head_gate (
@@ -46,7 +61,7 @@ module ecc_dram_queue (
   );
 
   always_ff @(posedge head_clk) begin
-    dram_wr_data <= (ring_count != '0) ? ring_head : push_data;
+    dram_wr_data <= ring_empty ? push_data : ring_head;
   end
 
   always_ff @(posedge clk) begin
@@ -54,8 +69,8 @@ module ecc_dram_queue (
       dram_wr_valid <= 1'b0;
       taken <= 1'b0;
     end else begin
-      dram_wr_valid <= head_load || !head_free;
-      taken <= pop;
+      dram_wr_valid <= dram_wr_ready ? (!ring_empty || push) : (dram_wr_valid || !ring_empty || push);
+      taken <= dram_wr_valid && dram_wr_ready;
     end
   end
 
@@ -92,7 +107,7 @@ module ecc_dram_queue (
       read_pointer <= RING_DEPTH'(1);
       write_pointer <= RING_DEPTH'(1);
     end else begin
-      ring_count <= ring_count + 3'(ring_write) - 3'(ring_read);
+      ring_count <= dram_wr_ready ? count_when_taken : count_when_waiting;
       if (ring_read) begin
         read_pointer <= {read_pointer[RING_DEPTH-2:0], read_pointer[RING_DEPTH-1]};
       end
