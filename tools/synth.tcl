@@ -9,7 +9,6 @@ set_thread_count 4
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
-  set tag [string map {VT {}} $vt]
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
