@@ -64,7 +64,7 @@ $(BUILD)/place.stamp: $(BUILD)/floorplan.odb $(SDC) flow/setup.tcl flow/place.tc
 
 $(BUILD)/placed.odb: $(BUILD)/place.stamp
 	$(LAYOUT_ENV) $(call layout,flow/place.tcl) > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }
-	sed -n '/^placed timing/,/^write/p' $(BUILD)/place.log | grep -v '^write'
+	sed -n '/^placed timing/,$$p' $(BUILD)/place.log | grep -v '^wrote'
 
 place: $(BUILD)/placed.odb
 

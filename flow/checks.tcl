@@ -102,6 +102,30 @@ foreach net {VDD VSS} {
   }
 }
 
+# The SRAMs' rails are M4 stripes inside their outline, so each must carry vias up to the M5 straps.
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set vias 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} {
+          continue
+        }
+        set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+        lassign [$wire getViaXY] x y
+        if {[[$via getBottomLayer] getName] eq "M4" && [$box xMin] < $x && $x < [$box xMax]
+            && [$box yMin] < $y && $y < [$box yMax]} {
+          incr vias
+        }
+      }
+    }
+    if {!$vias} {
+      lappend failures "macro [$inst getName] has no via from its $net rails to the grid"
+    }
+  }
+}
+
 if {[llength $failures]} {
   puts "FAILED checks:"
   foreach failure $failures {
