@@ -121,6 +121,33 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# lane halves: unit lane 0 west of the middle and lane 1 east of it, DRAM lanes on either side of the map
+set map_box {}
+foreach macro $macros {
+  if {[[$macro getMaster] getName] eq "fakeram_256x64"} {
+    set map_box [$macro getBBox]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(unit|dram)_(wr|rd)_data\[([0-9]+)\]$} $name -> side direction bit]} {
+    continue
+  }
+  set x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+  if {$side eq "unit"} {
+    set lane [expr {$bit / 64}]
+    set west_edge $die_middle
+    set east_edge $die_middle
+  } else {
+    set lane [expr {$bit / 80}]
+    set west_edge [$map_box xMin]
+    set east_edge [$map_box xMax]
+  }
+  if {($lane == 0 && $x > $west_edge) || ($lane == 1 && $x < $east_edge)} {
+    lappend failures "pin $name of lane $lane is on the wrong half"
+  }
+}
+
 # scan: every flop is a scan flop on scan_en, in chains from scan_in to scan_out
 # Repair may have put buffers and inverters on these nets, so the walks pass through them.
 proc is_repeater {inst} {
