@@ -8,6 +8,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Functional operation holds scan_en low, so every flop takes D and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -47,7 +50,7 @@ set_input_delay {*}$outside -max 500 [get_ports {rst_core_n cfg_*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_core_n cfg_*}]
 
 # west edge: scan, straight from the top's pins
-set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 600 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -9,6 +9,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Functional operation holds scan_en low, so every flop takes D and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -47,8 +50,8 @@ set_output_delay {*}$register_side -max 4000 [get_ports {reg_ack reg_rdata* reg_
 set_output_delay {*}$register_side -min 0 [get_ports {reg_ack reg_rdata* reg_error}]
 
 # east edge: scan
-set_input_delay {*}$core_side -max 300 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_side -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_side -max 300 [get_ports scan_in*]
+set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_side -max 300 [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 

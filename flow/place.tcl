@@ -4,6 +4,10 @@ read_db $build/floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
+# The functional constraints hold scan_en low. Placement frees it, so that repair buffers its net
+# and times the shift paths from QN to SI, which need hold repair later.
+unset_case_analysis [get_ports scan_en]
+
 # Repair and sizing keep to the cells that synthesis may use, and flops stay RVT with a scan twin.
 set_dont_use {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* FAx1_ASAP7_75t_* ICG*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*

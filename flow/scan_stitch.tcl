@@ -34,6 +34,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $scan_in connect $net
   }
   set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+
+  # Only scan_out is timed in functional mode, so the end of the walk nearer the pins ends the chain.
+  set pin [lindex [$scan_out getBPins] 0]
+  set pin_box [$pin getBBox]
+  set distances {}
+  foreach member [list [lindex $members 0] [lindex $members end]] {
+    lassign [[lindex $member 2] getLocation] x y
+    lappend distances [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+  }
+  if {[lindex $distances 0] < [lindex $distances 1]} {
+    set members [lreverse $members]
+  }
   foreach member $members {
     set inst [lindex $member 2]
     [$inst findITerm SI] connect $net
