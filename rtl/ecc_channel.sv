@@ -74,6 +74,8 @@ module ecc_channel (
   logic [3:0]   write_flight;
   logic [4:0]   read_flight;
   logic [7:0]   flight_region [5];
+  logic         region_shift;
+  logic         region_clk;
 
   logic         accept_seen;
   logic         write_taken;
@@ -163,12 +165,20 @@ module ecc_channel (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      flight_region[0] <= read_region;
-      for (int k = 1; k < 5; k++) begin
-        flight_region[k] <= flight_region[k-1];
-      end
+  // region of each read in flight, for the error log
+  assign region_shift = advance && (read_valid || (|read_flight[3:0]));
+
+  ecc_clock_gate u_region_gate (
+    .clk         (clk),
+    .enable      (region_shift),
+    .test_enable (scan_en),
+    .gated_clk   (region_clk)
+  );
+
+  always_ff @(posedge region_clk) begin
+    flight_region[0] <= read_region;
+    for (int k = 1; k < 5; k++) begin
+      flight_region[k] <= flight_region[k-1];
     end
   end
 
@@ -295,6 +305,7 @@ module ecc_channel (
   ecc_error_counter u_error_counter (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (count_clear),
     .event_valid  (poison_event),
     .event_region (flight_region[4]),

@@ -7,6 +7,7 @@
 module ecc_config (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // register side
   input  logic         request,
@@ -41,6 +42,8 @@ module ecc_config (
   logic        flag_acknowledge_seen;
   logic        armed;
   logic        take;
+  logic        request_clk;
+  logic        result_clk;
   logic        run;
   logic        commit_wait;
   logic        commit_done;
@@ -103,12 +106,17 @@ module ecc_config (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      op_write <= request_write;
-      op_address <= request_address;
-      op_data <= request_data;
-    end
+  ecc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    op_write <= request_write;
+    op_address <= request_address;
+    op_data <= request_data;
   end
 
   always_ff @(posedge clk) begin
@@ -176,11 +184,16 @@ module ecc_config (
 
   // Read data and error are not reset, so that a core reset cannot change
   // them while the register side may be latching them.
-  always_ff @(posedge clk) begin
-    if (run) begin
-      read_data <= (op_write || refused) ? 32'd0 : read_value;
-      error <= refused;
-    end
+  ecc_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (run),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    read_data <= (op_write || refused) ? 32'd0 : read_value;
+    error <= refused;
   end
 
   // writes

@@ -2,6 +2,7 @@
 module ecc_error_counter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        event_valid,
   input  logic [7:0]  event_region,
@@ -9,8 +10,17 @@ module ecc_error_counter (
   output logic [7:0]  region
 );
 
+  logic count_clk;
+
+  ecc_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear || event_valid),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   // A clear in the same cycle as a poisoned line acts first, so the line counts.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       count <= '0;
       region <= '0;

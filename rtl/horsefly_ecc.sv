@@ -127,6 +127,7 @@ module horsefly_ecc (
   ecc_config u_config (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .request          (request),
     .request_write    (request_write),
     .request_address  (request_address),
