@@ -29,8 +29,11 @@ set matrix_width 33.25
 set matrix_height 46.8
 set west_x $margin
 set east_x [expr {$margin + floor(($core_width - $matrix_width) / 0.054) * 0.054}]
-set lower_y [expr {round(($margin + ($core_height - 2 * $matrix_height) / 2) / 0.048) * 0.048}]
-set upper_y [expr {$lower_y + $matrix_height}]
+# The upper macros' first read pins lie 48 nm above their lower edge. Abutted, the router can't reach
+# them without breaking M4 spacing to the macro below, so the two rows stand 0.96 um (20 M4 tracks) apart.
+set matrix_gap 0.96
+set lower_y [expr {round(($margin + ($core_height - 2 * $matrix_height - $matrix_gap) / 2) / 0.048) * 0.048}]
+set upper_y [expr {$lower_y + $matrix_height + $matrix_gap}]
 foreach cell $matrix {x y orient} [list \
     $west_x $upper_y MY \
     $east_x $upper_y R0 \
