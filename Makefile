@@ -1,7 +1,9 @@
 # Horsefly-ECC implementation
 #
 #   make synth | floorplan | place | picture | check-floorplan | equivalence   [LEVEL=ecc_slice]
+#   make cts | route | final | views    the slice from its placed database to GDS and hand-off views
 #   make slice-place    the slice from RTL to a placed database
+#   make signoff-slice  the whole sign-off run of the routed slice
 #   make ci             the slice flow with its checks, for continuous integration (ci-slice)
 #
 # A stage runs again when the content of its inputs changes, not their dates: each stage depends on a
@@ -26,8 +28,14 @@ SDC := constraints/$(LEVEL)_$(MODE).sdc
 LAYOUT_ENV := DESIGN=$(LEVEL) BUILD_DIR=$(BUILD) SDC_FILE=$(SDC)
 
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
-.PHONY: all synth floorplan place picture check-floorplan equivalence flow-checks slice-place ci ci-slice clean FORCE
+# Layout runs after placement use 8 threads on these cores.
+LAYOUT_CPUS ?= 0-7
+PINNED := taskset -c $(LAYOUT_CPUS)
+
+.PHONY: all synth floorplan place cts route final views picture check-floorplan equivalence flow-checks slice-place \
+  signoff-slice ci ci-slice clean FORCE
 all: place
 
 # content stamps
@@ -59,7 +67,8 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 floorplan: $(BUILD)/floorplan.odb
 
 # placement: scan chains, timing-driven global placement, repair, detailed placement
-$(BUILD)/place.stamp: $(BUILD)/floorplan.odb $(SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl tools/tools.mk FORCE
+$(BUILD)/place.stamp: $(BUILD)/floorplan.odb $(SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/eco_room.tcl \
+    flow/report.tcl tools/tools.mk FORCE
 	$(call stamp,$(LAYOUT_ENV))
 
 $(BUILD)/placed.odb: $(BUILD)/place.stamp
@@ -70,6 +79,74 @@ place: $(BUILD)/placed.odb
 
 slice-place:
 	$(MAKE) place LEVEL=ecc_slice
+
+# clock tree: register tree with the SRAMs hung on it, setup and hold repair at SS and FF
+CORNER_SCRIPTS := flow/corners.tcl flow/dont_use.tcl flow/hold.tcl flow/eco_room.tcl flow/report.tcl
+
+$(BUILD)/cts.stamp: $(BUILD)/placed.odb $(SDC) flow/cts.tcl $(CORNER_SCRIPTS) tools/tools.mk FORCE
+	$(call stamp,$(LAYOUT_ENV))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(LAYOUT_ENV) $(PINNED) $(call layout,flow/cts.tcl) > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+	sed -n '/^clock tree/,$$p' $(BUILD)/cts.log | grep -v '^wrote\|^(clk_core v)\|^$$'
+
+cts: $(BUILD)/cts.odb
+
+# routing: global route, repair, detailed route, fillers
+$(BUILD)/route.stamp: $(BUILD)/cts.odb $(SDC) flow/route.tcl $(CORNER_SCRIPTS) tools/tools.mk FORCE
+	$(call stamp,$(LAYOUT_ENV))
+
+$(BUILD)/routed.odb: $(BUILD)/route.stamp
+	$(LAYOUT_ENV) $(PINNED) $(call layout,flow/route.tcl) > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+	grep -A3 '^GRT-\|overflow' $(BUILD)/route.log | tail -4 || true
+	sed -n '/^global_route timing/,$$p' $(BUILD)/route.log | grep -v '^wrote\|^$$\|^Group\|^---'
+
+route: $(BUILD)/routed.odb
+
+# final: database and DEF for sign-off, netlist, parasitics, timing on extracted wires, GDS and picture
+$(BUILD)/final.stamp: $(BUILD)/routed.odb $(SDC) flow/final.tcl $(CORNER_SCRIPTS) scripts/merge_gds.py tools/tools.mk FORCE
+	$(call stamp,$(LAYOUT_ENV))
+
+$(BUILD)/final.def: $(BUILD)/final.stamp
+	$(LAYOUT_ENV) $(PINNED) $(call layout,flow/final.tcl) > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
+	sed -n '/^final timing/,$$p' $(BUILD)/final.log | grep -v '^wrote\|^$$\|^Group\|^---'
+
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd design=$(BUILD)/final.def -rd out=$@ \
+	  -rd cells="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)" > $(BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/gds.log; rm -f $@; exit 1; }
+	tail -1 $(BUILD)/gds.log
+
+runs/$(LEVEL)_routed.png: $(BUILD)/final.def flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -no_init -exit flow/picture_routed.tcl > $(BUILD)/picture_routed.log 2>&1
+
+final: $(BUILD)/final.gds runs/$(LEVEL)_routed.png
+
+# hand-off views: abstract and one timing model a corner, each corner in a session of its own, because a
+# session with several corners writes the slow clock-to-output into the fast model
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+
+.PRECIOUS: $(VIEWS)/views_%.stamp
+$(VIEWS)/views_%.stamp: $(BUILD)/final.def $(SDC) flow/views.tcl flow/corners.tcl tools/tools.mk FORCE
+	$(call stamp,$(LAYOUT_ENV) CORNER=$*)
+
+$(VIEWS)/$(LEVEL)_%.lib: $(VIEWS)/views_%.stamp
+	$(LAYOUT_ENV) CORNER=$* $(PINNED) $(call layout,flow/views.tcl) > $(VIEWS)/views_$*.log 2>&1 \
+	  || { tail -30 $(VIEWS)/views_$*.log; exit 1; }
+	grep '^insertion delay\|^sram clock' $(VIEWS)/views_$*.log
+
+$(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_ss.lib
+	test -s $@
+
+views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
+
+# sign-off of the routed slice; one whole run at a time on the machine
+signoff-slice:
+	$(MAKE) LEVEL=ecc_slice final
+	rm -rf build/signoff/ecc_slice
+	signoff run signoff/ecc_slice.toml
 
 # picture of the placed level
 runs/$(LEVEL)_placed.png: $(BUILD)/placed.odb flow/picture.tcl

@@ -21,6 +21,7 @@ global_placement -density 0.5
 source flow/scan_stitch.tcl
 
 # placement
+source flow/eco_room.tcl
 global_placement -timing_driven -density 0.5
 estimate_parasitics -placement
 repair_design
@@ -43,6 +44,8 @@ if {![llength $array_outputs]} {
 }
 report_checks -to $array_outputs -path_delay max -format end -group_path_count 3 -digits 1
 report_checks -to $array_outputs -path_delay max -digits 1 >> $build/placed_paths.rpt
+source flow/report.tcl
+report_array_density
 
 write_db $build/placed.odb
 write_def $build/placed.def

@@ -1,0 +1,51 @@
+# Slice routing on M2 to M6: global route, repair on its estimates, detailed route, fillers
+set corners {SS FF}
+source flow/corners.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+source flow/dont_use.tcl
+source flow/eco_room.tcl
+
+# global route
+# The platform's own adjustment of 0.25 on every layer; the top routes over the slice on M7 only.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_report_file $build/congestion.rpt -verbose
+
+# repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 20
+source flow/hold.tcl
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+source flow/report.tcl
+report_stage global_route $corners
+
+# detailed route
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+# repair on extracted wires
+# Extraction finds hold a few ps short at FF where the global routes foretold it met.
+set_extraction_rules_file $platform/rcx_patterns.rules
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+repair_routed_timing -setup_margin 20 -hold_margin 10 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+detailed_route -check_only
+
+# fillers
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+write_db $build/routed.odb
+write_def $build/routed.def
