@@ -21,17 +21,17 @@ SLICE_VIEW_ENV := DESIGN=ecc_slice BUILD_DIR=$(SLICE_BUILD) SDC_FILE=constraints
 
 .PHONY: slice-views top-synth top-floorplan top-place top-picture
 
-# slice abstract and slow-corner timing model, from the placed slice
-$(SLICE_VIEWS)/views.stamp: $(SLICE_BUILD)/placed.odb constraints/ecc_slice_func.sdc flow/setup.tcl \
+# slice abstract and timing models, one session a corner, from the placed slice
+$(SLICE_VIEWS)/views.stamp: $(SLICE_BUILD)/placed.odb constraints/ecc_slice_func.sdc \
     flow/horsefly_ecc/slice_views.tcl tools/tools.mk FORCE
 	$(call stamp,$(SLICE_VIEW_ENV))
 
-$(SLICE_LIBERTY): $(SLICE_VIEWS)/views.stamp
-	$(SLICE_VIEW_ENV) $(call layout,flow/horsefly_ecc/slice_views.tcl) > $(SLICE_VIEWS)/views.log 2>&1 \
-	  || { tail -30 $(SLICE_VIEWS)/views.log; exit 1; }
-	tail -1 $(SLICE_VIEWS)/views.log
+$(SLICE_VIEWS)/ecc_slice_%.lib: $(SLICE_VIEWS)/views.stamp
+	$(SLICE_VIEW_ENV) CORNER=$(shell echo $* | tr a-z A-Z) $(call layout,flow/horsefly_ecc/slice_views.tcl) \
+	  > $(SLICE_VIEWS)/views_$*.log 2>&1 || { tail -30 $(SLICE_VIEWS)/views_$*.log; exit 1; }
+	tail -1 $(SLICE_VIEWS)/views_$*.log
 
-slice-views: $(SLICE_LIBERTY)
+slice-views: $(addprefix $(SLICE_VIEWS)/ecc_slice_,ss.lib tt.lib ff.lib)
 
 # synthesis of the top, the slices as cells of their model
 $(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(SLICE_LIBERTY) tools/synth_top.tcl tools/top.mk FORCE
