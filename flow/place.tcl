@@ -20,6 +20,11 @@ set_dont_use {
 global_placement -density 0.5
 source flow/scan_stitch.tcl
 
+# port buffers
+# Every switching port meets a buffer first, so that the top drives one known pin; the scan ports
+# exist only once the chains are stitched.
+buffer_ports
+
 # placement
 source flow/eco_room.tcl
 global_placement -timing_driven -density 0.5
