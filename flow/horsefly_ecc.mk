@@ -1,8 +1,8 @@
 # Top level with the eight slices as hardened blocks, up to a placed database
 #
-#   make slice-views | top-synth | top-floorplan | top-place | top-picture
+#   make top-synth | top-floorplan | top-place | top-picture
 #
-# Included by the Makefile, whose stamp rule, tool layer and slice rules these use.
+# Included by the Makefile, whose stamp rule, tool layer and slice views these use.
 
 include tools/top.mk
 
@@ -13,25 +13,10 @@ TOP_RTL := $(addprefix rtl/,horsefly_ecc.sv ecc_sync.sv ecc_reg_port.sv ecc_conf
   ecc_read_output.sv ecc_dram_queue.sv ecc_error_counter.sv ecc_clock_gate.sv)
 TOP_LAYOUT_ENV := DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC)
 
-SLICE_BUILD := build/ecc_slice
-SLICE_VIEWS := $(SLICE_BUILD)/views
-SLICE_LIBERTY := $(SLICE_VIEWS)/ecc_slice_ss.lib
-SLICE_VIEW_ENV := DESIGN=ecc_slice BUILD_DIR=$(SLICE_BUILD) SDC_FILE=constraints/ecc_slice_func.sdc \
-  LAYOUT_DEF=$(SLICE_BUILD)/placed.def
+# the slice's hand-off views, which the Makefile's views rule writes from the routed slice
+SLICE_LIBERTY := build/ecc_slice/views/ecc_slice_ss.lib
 
-.PHONY: slice-views top-synth top-floorplan top-place top-picture
-
-# slice abstract and timing models, one session a corner, from the placed slice
-$(SLICE_VIEWS)/views.stamp: $(SLICE_BUILD)/placed.odb constraints/ecc_slice_func.sdc \
-    flow/horsefly_ecc/slice_views.tcl tools/tools.mk FORCE
-	$(call stamp,$(SLICE_VIEW_ENV))
-
-$(SLICE_VIEWS)/ecc_slice_%.lib: $(SLICE_VIEWS)/views.stamp
-	$(SLICE_VIEW_ENV) CORNER=$(shell echo $* | tr a-z A-Z) $(call layout,flow/horsefly_ecc/slice_views.tcl) \
-	  > $(SLICE_VIEWS)/views_$*.log 2>&1 || { tail -30 $(SLICE_VIEWS)/views_$*.log; exit 1; }
-	tail -1 $(SLICE_VIEWS)/views_$*.log
-
-slice-views: $(addprefix $(SLICE_VIEWS)/ecc_slice_,ss.lib tt.lib ff.lib)
+.PHONY: top-synth top-floorplan top-place top-picture
 
 # synthesis of the top, the slices as cells of their model
 $(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(SLICE_LIBERTY) tools/synth_top.tcl tools/top.mk FORCE
