@@ -313,25 +313,35 @@ module ecc_channel (
     .region       (error_region)
   );
 
+
+  // The checks start at the first reset, since the state is arbitrary before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // hazards
   slot_single_user : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     advance |-> $onehot0({write_valid, read_flight[0], commit_valid})
   );
 
   credit_limit : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     outstanding <= 3'd6
   );
 
   slices_in_step : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     slice_unit_rd_valid[0] == slice_unit_rd_valid[1]
     && slice_dram_wr_valid[0] == slice_dram_wr_valid[1]
   );
 
   slice_outputs_tracked : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     slice_unit_rd_valid[0] == read_flight[4]
     && slice_dram_wr_valid[0] == write_flight[3]
   );

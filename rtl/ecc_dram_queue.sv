@@ -117,13 +117,23 @@ module ecc_dram_queue (
     end
   end
 
+
+  // The checks start at the first reset, since the state is arbitrary before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   pointers_one_hot : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $onehot(read_pointer) && $onehot(write_pointer)
   );
 
   no_overflow : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     ring_write |-> (ring_count < 3'(RING_DEPTH)) || ring_read
   );
 
