@@ -152,7 +152,7 @@ module ecc_channel (
 
   // slice pipeline tracking
   // write_flight[k] and read_flight[k] mirror the slices' stage after edge
-  // T(k+1), so the last bit of each is the slices' output register.
+  // T(k+1). Their last bits match the slices' output registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_flight <= '0;
@@ -183,8 +183,8 @@ module ecc_channel (
   end
 
   // write credits
-  // The count lags the ports by one edge, so the accept and take of the last
-  // edge are added back here. Six credits match the six queue entries.
+  // The count lags the ports by one edge. We add back the accept and take of
+  // the last edge here. Six credits match the six queue entries.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_seen <= 1'b0;
@@ -203,9 +203,9 @@ module ecc_channel (
                      || ((credit_count == 3'd6) && !accept_seen && write_taken);
 
   // table commit
-  // A pending commit refuses unit writes, so the slot after the next
-  // advancing edge is free of writes. It loads when no read return waits in
-  // the input register, as that read would take the same slot.
+  // A pending commit refuses unit writes, which keeps writes out of the slot
+  // after the next advancing edge. It loads when no read return waits in the
+  // input register, as that read would take the same slot.
   assign commit_load = commit_pending && advance && !read_valid;
 
   always_ff @(posedge clk) begin

@@ -182,8 +182,8 @@ module ecc_config (
     end
   end
 
-  // Read data and error are not reset, so that a core reset cannot change
-  // them while the register side may be latching them.
+  // Read data and error are not reset. A core reset must not change them
+  // while the register side may be latching them.
   ecc_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (run),
@@ -219,8 +219,8 @@ module ecc_config (
     end
   end
 
-  // The channels set their pending bits at the edge that starts the wait, so
-  // commit_busy is seen from the first waiting cycle.
+  // The channels set their pending bits at the edge that starts the wait,
+  // and commit_busy shows them from the first waiting cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_wait <= 1'b0;

@@ -93,7 +93,7 @@ module ecc_dram_queue (
     assign ring_data[e] = entry;
   end
 
-  // The pointers are one-hot, so the read is a plain AND-OR over the entries.
+  // With one-hot pointers the read is a plain AND-OR over the entries.
   always_comb begin
     ring_head = '0;
     for (int e = 0; e < RING_DEPTH; e++) begin

@@ -19,7 +19,7 @@ module ecc_error_counter (
     .gated_clk   (count_clk)
   );
 
-  // A clear in the same cycle as a poisoned line acts first, so the line counts.
+  // A clear in the same cycle as a poisoned line acts first, and the line still counts.
   always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       count <= '0;

@@ -43,7 +43,7 @@ module ecc_read_output (
     unit_rd_data <= hold ? skid_data : line_data;
   end
 
-  // Poison is low while valid is low, so it clears with valid.
+  // Poison clears with valid, because it must be low while valid is low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unit_rd_valid <= 1'b0;
