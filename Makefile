@@ -182,3 +182,6 @@ ci-slice:
 
 clean:
 	rm -rf $(BUILD)
+
+# top level
+include flow/horsefly_ecc.mk
