@@ -1,6 +1,9 @@
 // Host code arithmetic: GF(2^8), RS(10,8) encoders and the bit-level check matrix
 package ecc_code_pkg;
 
+  // Every function carries a directive that keeps Verilator from inlining it
+  // at each call, which multiplied the bench's C++ and its build time.
+
   // One host code variant. The generator roots are alpha^first_root and
   // alpha^(first_root+1), with alpha = x. Data symbol j sits at codeword
   // position j+2, or 9-j when reversed; the check symbols sit at positions
@@ -17,6 +20,7 @@ package ecc_code_pkg;
 
   // Field arithmetic
   function automatic bit [7:0] gf_mul(bit [7:0] a, bit [7:0] b, bit [8:0] poly);
+    /*verilator no_inline_task*/
     bit [7:0] product;
     bit [7:0] shifted;
     product = '0;
@@ -29,6 +33,7 @@ package ecc_code_pkg;
   endfunction
 
   function automatic bit [7:0] gf_pow(bit [7:0] base, int exponent, bit [8:0] poly);
+    /*verilator no_inline_task*/
     bit [7:0] result;
     result = 8'h01;
     for (int i = 0; i < exponent; i++) result = gf_mul(result, base, poly);
@@ -36,10 +41,12 @@ package ecc_code_pkg;
   endfunction
 
   function automatic int data_position(code_t code, int j);
+    /*verilator no_inline_task*/
     return code.reversed ? 9 - j : j + 2;
   endfunction
 
   function automatic void generator(code_t code, output bit [7:0] g1, output bit [7:0] g0);
+    /*verilator no_inline_task*/
     bit [7:0] root0;
     bit [7:0] root1;
     root0 = gf_pow(8'h02, code.first_root, code.poly);
@@ -49,12 +56,14 @@ package ecc_code_pkg;
   endfunction
 
   function automatic bit [15:0] place_checks(code_t code, bit [7:0] r1, bit [7:0] r0);
+    /*verilator no_inline_task*/
     return code.swapped ? {r0, r1} : {r1, r0};
   endfunction
 
   // Firmware's derivation: g_j = x^position(j) mod g(x), and each data bit
   // contributes its power of two times g_j to the check symbols.
   function automatic matrix_t derive_matrix(code_t code);
+    /*verilator no_inline_task*/
     matrix_t h;
     bit [7:0] g1;
     bit [7:0] g0;
@@ -82,6 +91,7 @@ package ecc_code_pkg;
 
   // Second way: systematic encoding by long division of the data polynomial
   function automatic bit [15:0] rs_encode_division(code_t code, bit [63:0] data);
+    /*verilator no_inline_task*/
     bit [7:0] g1;
     bit [7:0] g0;
     bit [7:0] b1;
@@ -104,6 +114,7 @@ package ecc_code_pkg;
 
   // Third way: a codeword evaluates to zero at both generator roots
   function automatic bit [15:0] rs_evaluate_roots(code_t code, bit [63:0] data, bit [15:0] checks);
+    /*verilator no_inline_task*/
     bit [7:0] coefficient [10];
     bit [7:0] root;
     bit [7:0] value [2];
@@ -121,6 +132,7 @@ package ecc_code_pkg;
 
   // Check bits as the block computes them
   function automatic bit [15:0] matrix_checks(matrix_t h, bit [63:0] data);
+    /*verilator no_inline_task*/
     bit [15:0] checks;
     for (int row = 0; row < 16; row++) checks[row] = ^(h[row] & data);
     return checks;
@@ -128,12 +140,14 @@ package ecc_code_pkg;
 
   // Matrix word of macro m: bit 64r+i is H[4m+r][i]
   function automatic bit [255:0] matrix_word(matrix_t h, int macro);
+    /*verilator no_inline_task*/
     bit [255:0] word;
     for (int r = 0; r < 4; r++) word[64 * r +: 64] = h[4 * macro + r];
     return word;
   endfunction
 
   function automatic matrix_t matrix_from_words(bit [3:0][255:0] words);
+    /*verilator no_inline_task*/
     matrix_t h;
     for (int m = 0; m < 4; m++)
       for (int r = 0; r < 4; r++) h[4 * m + r] = words[m][64 * r +: 64];
@@ -142,6 +156,7 @@ package ecc_code_pkg;
 
   // Field polynomials with alpha = x primitive
   function automatic bit [8:0] primitive_poly(int index);
+    /*verilator no_inline_task*/
     bit [8:0] table_of [8] = '{9'h11D, 9'h12B, 9'h15F, 9'h163, 9'h165, 9'h169, 9'h171, 9'h187};
     return table_of[index % 8];
   endfunction
@@ -149,6 +164,7 @@ package ecc_code_pkg;
   // Self test of the arithmetic against log tables and of the three encoders
   // against each other. Returns the number of mismatches.
   function automatic int self_test(code_t code, bit [63:0] samples [$]);
+    /*verilator no_inline_task*/
     int failures;
     bit [7:0] power_of [255];
     int log_of [256];

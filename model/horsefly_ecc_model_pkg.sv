@@ -19,6 +19,7 @@ package horsefly_ecc_model_pkg;
 
   // Region-map entry fields
   function automatic bit [63:0] make_entry(perm_t perm, bit [5:0] variant);
+    /*verilator no_inline_task*/
     bit [63:0] entry;
     entry = '0;
     for (int k = 0; k < 10; k++) entry[4 * k +: 4] = perm[k];
@@ -27,15 +28,18 @@ package horsefly_ecc_model_pkg;
   endfunction
 
   function automatic bit [3:0] entry_perm(bit [63:0] entry, int device);
+    /*verilator no_inline_task*/
     return entry[4 * device +: 4];
   endfunction
 
   function automatic bit [5:0] entry_variant(bit [63:0] entry);
+    /*verilator no_inline_task*/
     return entry[45:40];
   endfunction
 
   // Write direction: ten logical symbols to device order
   function automatic bit [79:0] permute(bit [63:0] entry, bit [79:0] logical);
+    /*verilator no_inline_task*/
     bit [79:0] devices;
     bit [3:0] symbol;
     devices = '0;
@@ -48,6 +52,7 @@ package horsefly_ecc_model_pkg;
 
   // Read direction: devices naming one symbol are ORed, values above 9 drop out
   function automatic bit [79:0] unpermute(bit [63:0] entry, bit [79:0] devices);
+    /*verilator no_inline_task*/
     bit [79:0] logical;
     bit [3:0] symbol;
     logical = '0;
@@ -59,6 +64,7 @@ package horsefly_ecc_model_pkg;
   endfunction
 
   function automatic bit perm_is_bijective(bit [63:0] entry);
+    /*verilator no_inline_task*/
     bit [9:0] seen;
     seen = '0;
     for (int k = 0; k < 10; k++) begin
