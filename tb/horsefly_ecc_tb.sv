@@ -909,62 +909,98 @@ module horsefly_ecc_tb;
 
   // One four-phase request. done is low when a clk_reg reset cut it short.
   // excused is set when a core reset came near enough that reg_error may be
-  // high for that reason alone.
+  // high for that reason alone. The request itself runs in the firmware
+  // process below, which keeps its body in one place.
+  bit fw_write;
+  bit [7:0] fw_address;
+  bit [31:0] fw_wdata;
+  int fw_limit;
+  bit [31:0] fw_rdata;
+  bit fw_error;
+  bit fw_done;
+  bit fw_excused;
+  int fw_posted = 0;
+  int fw_completed = 0;
+
   task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit error, output bit done, output bit excused,
                             input int limit = 4000);
+    int serial;
+    if (fw_posted != fw_completed) fail("bench: two register requests at once");
+    fw_write = write;
+    fw_address = address;
+    fw_wdata = wdata;
+    fw_limit = limit;
+    fw_posted++;
+    serial = fw_posted;
+    wait (fw_completed == serial);
+    rdata = fw_rdata;
+    error = fw_error;
+    done = fw_done;
+    excused = fw_excused;
+  endtask
+
+  initial begin
     realtime start;
     int waited;
     bit cut;
-    rdata = '0;
-    error = 1'b0;
-    done = 1'b0;
-    excused = 1'b0;
-    reg_edge();
-    if (rst_reg_n !== 1'b1) return;
-    start = $realtime;
-    reg_req = 1'b1;
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = wdata;
-    if (write && address == ADDR_COMMIT) commit_req_open = 1'b1;
+    wait (reg_period > 0.0);
+    forever begin
+      wait (fw_posted != fw_completed);
+      fw_rdata = '0;
+      fw_error = 1'b0;
+      fw_done = 1'b0;
+      fw_excused = 1'b0;
+      reg_edge();
+      if (rst_reg_n === 1'b1) begin
+        start = $realtime;
+        reg_req = 1'b1;
+        reg_write = fw_write;
+        reg_addr = fw_address;
+        reg_wdata = fw_wdata;
+        if (fw_write && fw_address == ADDR_COMMIT) commit_req_open = 1'b1;
 
-    waited = 0;
-    cut = 1'b0;
-    do begin
-      reg_sample();
-      waited++;
-      if (rst_reg_n !== 1'b1) cut = 1'b1;
-    end while (reg_ack !== 1'b1 && !cut && waited < limit);
-    if (!cut && waited >= limit) fail($sformatf("register request to %h got no reg_ack in %0d cycles", address, limit));
-    rdata = reg_rdata;
-    error = reg_error;
-    done = !cut && waited < limit;
+        waited = 0;
+        cut = 1'b0;
+        do begin
+          reg_sample();
+          waited++;
+          if (rst_reg_n !== 1'b1) cut = 1'b1;
+        end while (reg_ack !== 1'b1 && !cut && waited < fw_limit);
+        if (!cut && waited >= fw_limit)
+          fail($sformatf("register request to %h got no reg_ack in %0d cycles", fw_address, fw_limit));
+        fw_rdata = reg_rdata;
+        fw_error = reg_error;
+        fw_done = !cut && waited < fw_limit;
 
-    // a core reset that asserted during the request, or ended just before it
-    if (core_fall_time >= start - 12 * reg_period && core_fall_time <= $realtime) excused = 1'b1;
-    if (core_rise_time >= start - 12 * reg_period) excused = 1'b1;
-    if (rst_core_n !== 1'b1) excused = 1'b1;
-    if (done && core_fall_time >= start && $realtime - core_fall_time > 5 * reg_period && error !== 1'b1)
-      fail($sformatf("request to %h open when rst_core_n asserted ended without reg_error", address));
-    if (done) commit_req_open = 1'b0;
+        // a core reset that asserted during the request, or ended just before it
+        if (core_fall_time >= start - 12 * reg_period && core_fall_time <= $realtime) fw_excused = 1'b1;
+        if (core_rise_time >= start - 12 * reg_period) fw_excused = 1'b1;
+        if (rst_core_n !== 1'b1) fw_excused = 1'b1;
+        if (fw_done && core_fall_time >= start && $realtime - core_fall_time > 5 * reg_period && fw_error !== 1'b1)
+          fail($sformatf("request to %h open when rst_core_n asserted ended without reg_error", fw_address));
+        if (fw_done) commit_req_open = 1'b0;
 
-    reg_edge();
-    reg_req = 1'b0;
-    reg_write = random64();
-    reg_addr = random64();
-    reg_wdata = random64();
-    if (!done) return;
-    waited = 0;
-    do begin
-      reg_sample();
-      waited++;
-    end while (reg_ack !== 1'b0 && rst_reg_n === 1'b1 && waited < 100);
-    if (waited >= 100) fail($sformatf("reg_ack for %h stayed high after reg_req fell", address));
-  endtask
+        reg_edge();
+        reg_req = 1'b0;
+        reg_write = random64();
+        reg_addr = random64();
+        reg_wdata = random64();
+        if (fw_done) begin
+          waited = 0;
+          do begin
+            reg_sample();
+            waited++;
+          end while (reg_ack !== 1'b0 && rst_reg_n === 1'b1 && waited < 100);
+          if (waited >= 100) fail($sformatf("reg_ack for %h stayed high after reg_req fell", fw_address));
+        end
+      end
+      fw_completed = fw_posted;
+    end
+  end
 
   // Register access that must succeed, repeated if a core reset excuses an error
-  task automatic write_register(bit [7:0] address, bit [31:0] data);
+  task automatic do_write(bit [7:0] address, bit [31:0] data);
     bit [31:0] rdata;
     bit error;
     bit done;
@@ -985,7 +1021,7 @@ module horsefly_ecc_tb;
     end
   endtask
 
-  task automatic read_register_check(bit [7:0] address);
+  task automatic do_read_check(bit [7:0] address);
     bit [31:0] rdata;
     bit error;
     bit done;
@@ -1010,15 +1046,15 @@ module horsefly_ecc_tb;
   endtask
 
   // Table writes
-  task automatic stage(bit [255:0] word, int words);
+  task automatic do_stage(bit [255:0] word, int words);
     for (int w = 0; w < words; w++)
-      if (!stage_known[w] || stage_word[w] != word[32 * w +: 32]) write_register(ADDR_STAGE + w, word[32 * w +: 32]);
+      if (!stage_known[w] || stage_word[w] != word[32 * w +: 32]) do_write(ADDR_STAGE + w, word[32 * w +: 32]);
   endtask
 
   // Returns 1 when the commit was acknowledged without error. A commit cut by
   // a reset stays pending in the model, old or new per channel, until it is
   // repeated.
-  task automatic commit(bit map, bit [1:0] macro, bit [7:0] address, bit [255:0] word, output bit ok);
+  task automatic do_commit(bit map, bit [1:0] macro, bit [7:0] address, bit [255:0] word, output bit ok);
     bit [31:0] rdata;
     bit error;
     bit done;
@@ -1027,7 +1063,7 @@ module horsefly_ecc_tb;
     target = map ? 3'd4 : {1'b0, macro};
     ok = 1'b0;
     for (int attempt = 0; attempt < 4 && !ok; attempt++) begin
-      stage(word, map ? 2 : 8);
+      do_stage(word, map ? 2 : 8);
       if (!model.pending || model.pending_map != map || model.pending_address != address
           || model.pending_macro != macro || model.pending_word != word) begin
         if (model.pending) fail("bench: a second commit started while one is unresolved");
@@ -1048,6 +1084,71 @@ module horsefly_ecc_tb;
         break;
       end
     end
+  endtask
+
+  // Firmware operations, carried out one at a time by the firmware process
+  // so that their bodies stand once in the compiled bench
+  localparam int OP_WRITE = 0;
+  localparam int OP_READ = 1;
+  localparam int OP_STAGE = 2;
+  localparam int OP_COMMIT = 3;
+  int op_kind;
+  bit [7:0] op_address;
+  bit [255:0] op_word;
+  int op_words;
+  bit op_map;
+  bit [1:0] op_macro;
+  bit op_ok;
+  int op_posted = 0;
+  int op_completed = 0;
+
+  task automatic firmware(int kind, bit [7:0] address, bit [255:0] word, int words, bit map, bit [1:0] macro,
+                          output bit ok);
+    int serial;
+    if (op_posted != op_completed) fail("bench: two firmware operations at once");
+    op_kind = kind;
+    op_address = address;
+    op_word = word;
+    op_words = words;
+    op_map = map;
+    op_macro = macro;
+    op_posted++;
+    serial = op_posted;
+    wait (op_completed == serial);
+    ok = op_ok;
+  endtask
+
+  initial begin
+    forever begin
+      wait (op_posted != op_completed);
+      op_ok = 1'b1;
+      case (op_kind)
+        OP_WRITE: do_write(op_address, op_word[31:0]);
+        OP_READ: do_read_check(op_address);
+        OP_STAGE: do_stage(op_word, op_words);
+        default: do_commit(op_map, op_macro, op_address, op_word, op_ok);
+      endcase
+      op_completed = op_posted;
+    end
+  end
+
+  task automatic write_register(bit [7:0] address, bit [31:0] data);
+    bit ok;
+    firmware(OP_WRITE, address, {224'h0, data}, 1, 1'b0, 2'd0, ok);
+  endtask
+
+  task automatic read_register_check(bit [7:0] address);
+    bit ok;
+    firmware(OP_READ, address, '0, 0, 1'b0, 2'd0, ok);
+  endtask
+
+  task automatic stage(bit [255:0] word, int words);
+    bit ok;
+    firmware(OP_STAGE, 8'h00, word, words, 1'b0, 2'd0, ok);
+  endtask
+
+  task automatic commit(bit map, bit [1:0] macro, bit [7:0] address, bit [255:0] word, output bit ok);
+    firmware(OP_COMMIT, address, word, 0, map, macro, ok);
   endtask
 
   task automatic commit_required(bit map, bit [1:0] macro, bit [7:0] address, bit [255:0] word);
@@ -1328,9 +1429,10 @@ module horsefly_ecc_tb;
     bytes_per_cycle = real'(measured_lines) * 32.0 / real'(window);
     print_figure("bytes_per_cycle", bytes_per_cycle);
     if (bytes_per_cycle < 102.4) fail($sformatf("throughput %0.2f bytes a cycle is below 102.4", bytes_per_cycle));
-    if (nominal_writes == 0 || nominal_reads == 0) fail("no line was seen at the nominal latency");
-
     drain();
+    if (nominal_writes != lines_written || nominal_reads != lines_read)
+      fail($sformatf("with both outputs ready, %0d of %0d writes left at 5 cycles and %0d of %0d reads at 6",
+                     nominal_writes, lines_written, nominal_reads, lines_read));
     check_error_registers();
   endtask
 
@@ -1472,7 +1574,10 @@ module horsefly_ecc_tb;
     // R11: region rewrite under traffic, to a variant whose number the old
     // one would OR into something else
     note("region rewrite under traffic");
-    do next = fresh_variant(); while ((used | next) == next);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      next = fresh_variant();
+      if ((used | next) != next) break;
+    end
     load_code(next, random_code());
     load_region(region, make_entry(random_perm(), next));
     cycles(200);
@@ -1681,7 +1786,8 @@ module horsefly_ecc_tb;
         reg_reset(10);
       end
     join
-    cycles(20);
+
+    // a request raised in the first clk_reg cycle after the reset
     write_register(ADDR_CONTROL, 32'hC3);
     read_register_check(ADDR_CONTROL);
     read_register_check(ADDR_ID);
