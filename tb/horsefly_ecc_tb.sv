@@ -981,6 +981,8 @@ module horsefly_ecc_tb;
           fail($sformatf("request to %h open when rst_core_n asserted ended without reg_error", fw_address));
         if (fw_done) commit_req_open = 1'b0;
 
+        // firmware may take a few cycles to drop the request
+        if (fw_done) repeat (below(4)) reg_edge();
         reg_edge();
         reg_req = 1'b0;
         reg_write = random64();
@@ -1743,15 +1745,17 @@ module horsefly_ecc_tb;
   endtask
 
   // Resets in mid-traffic, with valid held through them
-  task automatic core_reset_in_traffic();
-    write_register(ADDR_CONTROL, random64());
-
+  task automatic core_reset_in_traffic(bit control_last);
     // Staging that no commit asked for, so that a commit the reset starts on
     // its own would show in the tables. The last word also looks like a
     // commit of an entry in use, in case a stray commit takes its fields.
     for (int w = 0; w < 7; w++) write_register(ADDR_STAGE + w, random64());
     if (chance(50)) write_register(ADDR_STAGE + 7, {random64() >> 11, 3'd4, pool[below(pool.size())]});
     else write_register(ADDR_STAGE + 7, {random64() >> 11, 1'b0, 2'(below(4)), 2'b00, variants[below(variants.size())]});
+
+    // or a CONTROL write as the last request, which a replay after the
+    // reset would show
+    if (control_last) write_register(ADDR_CONTROL, 32'h80 | random64());
     set_traffic(100, 50, 100, 100);
     error_percent = 30;
     cycles(100 + below(100));
@@ -1871,6 +1875,12 @@ module horsefly_ecc_tb;
     join
     if (!done || error !== 1'b1) fail("a commit open across rst_core_n did not end with reg_error");
 
+    // With the slot still taken by read returns, a core side that took the
+    // request again would be busy now and leave the next request waiting.
+    reg_access(1'b0, ADDR_ID, random64(), rdata, error, done, excused, 200);
+    if (!done || error || rdata !== ID_VALUE)
+      fail($sformatf("ID read after a cut commit: done %0d reg_error %0d data %h", done, error, rdata));
+
     // the entry is old or new per channel until the repeat, and never anything else
     set_traffic(50, 50, 100, 100);
     read_run[1] = 1;
@@ -1886,7 +1896,7 @@ module horsefly_ecc_tb;
     setup_tables(2, 0, 6, 1'b0);
     for (int i = 0; i < 3; i++) begin
       note("rst_core_n in traffic");
-      core_reset_in_traffic();
+      core_reset_in_traffic(i != 1);
     end
     for (int i = 0; i < 2; i++) begin
       note("rst_reg_n in traffic");
