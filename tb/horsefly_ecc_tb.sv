@@ -2016,8 +2016,8 @@ module horsefly_ecc_tb;
     void'(random64());
 
     // clk_reg at 10 ns within 0.9%, with a phase of its own
-    reg_period = 10.0 * core_period * (1.0 + (real'(below(1801)) - 900.0) / 100000.0);
-    reg_phase = real'(below(1000)) / 100.0 * core_period;
+    reg_period = 10.0 * (1.0 + (real'(below(1801)) - 900.0) / 100000.0);
+    reg_phase = real'(below(1000)) / 100.0;
     watchdog_us = 60.0;
     note($sformatf("test %s seed %0d clk_core %0.3f ns clk_reg %0.4f ns phase %0.2f ns",
                    test_name, seed, core_period, reg_period, reg_phase));
