@@ -314,11 +314,15 @@ module ecc_channel (
   );
 
 
-  // The checks start at the first reset, since the state is arbitrary before it.
-  logic reset_seen = 1'b0;
+  // The checks start once the reset has been low for three edges, which
+  // reaches the slices' registers too. Before that the state is arbitrary,
+  // the synchronizer's output included.
+  logic [2:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (&reset_history) begin
       reset_seen <= 1'b1;
     end
   end
