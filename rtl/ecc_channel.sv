@@ -56,6 +56,7 @@ module ecc_channel (
   input  logic [319:0] slice_dram_wr_data
 );
 
+  logic         reset_n;
   logic         hold;
   logic         advance;
 
@@ -96,13 +97,21 @@ module ecc_channel (
   logic         line_poison;
   logic         poison_event;
 
+  // local reset
+  // Each channel takes its own copy of the synchronized reset, so that the
+  // ready outputs at both edges start from a register inside the channel and
+  // not from the one synchronizer at the west edge.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   assign advance = !hold;
 
   // ready outputs
   // Both readies are a few gates from registers. The synchronized reset takes
   // them low in its first cycle, before the registers behind them clear.
-  assign unit_wr_ready = rst_n && !hold && !read_valid && credit_open && !commit_pending;
-  assign dram_rd_ready = rst_n && !hold;
+  assign unit_wr_ready = reset_n && !hold && !read_valid && credit_open && !commit_pending;
+  assign dram_rd_ready = reset_n && !hold;
 
   // unit write input register
   assign write_accept = unit_wr_valid && unit_wr_ready;
@@ -120,7 +129,7 @@ module ecc_channel (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_valid <= 1'b0;
     end else if (advance) begin
       write_valid <= write_accept;
@@ -143,7 +152,7 @@ module ecc_channel (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_valid <= 1'b0;
     end else if (advance) begin
       read_valid <= read_accept;
@@ -154,7 +163,7 @@ module ecc_channel (
   // write_flight[k] and read_flight[k] mirror the slices' stage after edge
   // T(k+1). Their last bits match the slices' output registers.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_flight <= '0;
       read_flight <= '0;
       commit_flight <= 1'b0;
@@ -186,7 +195,7 @@ module ecc_channel (
   // The count lags the ports by one edge. We add back the accept and take of
   // the last edge here. Six credits match the six queue entries.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       accept_seen <= 1'b0;
       credit_count <= '0;
     end else begin
@@ -209,7 +218,7 @@ module ecc_channel (
   assign commit_load = commit_pending && advance && !read_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       commit_pending <= 1'b0;
     end else if (commit_request) begin
       commit_pending <= 1'b1;
@@ -219,7 +228,7 @@ module ecc_channel (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       commit_valid <= 1'b0;
     end else if (advance) begin
       commit_valid <= commit_load;
@@ -230,7 +239,7 @@ module ecc_channel (
 
   // staging broadcast
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stage_valid <= 1'b0;
     end else begin
       stage_valid <= stage_request;
@@ -249,8 +258,8 @@ module ecc_channel (
                                       || commit_flight || commit_pending);
 
   always_ff @(posedge clk) begin
-    root_enable[0] <= slice_busy_next || stage_request || !rst_n || clock_force[0];
-    root_enable[1] <= slice_busy_next || stage_request || !rst_n || clock_force[1];
+    root_enable[0] <= slice_busy_next || stage_request || !reset_n || clock_force[0];
+    root_enable[1] <= slice_busy_next || stage_request || !reset_n || clock_force[1];
   end
 
   assign slice_clock_enable[0] = root_enable[0] || write_valid || read_valid;
@@ -274,7 +283,7 @@ module ecc_channel (
 
   ecc_read_output u_read_output (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n            (reset_n),
     .scan_en        (scan_en),
     .line_valid     (line_valid),
     .line_poison    (line_poison),
@@ -289,7 +298,7 @@ module ecc_channel (
   // DRAM write queue
   ecc_dram_queue u_dram_queue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n           (reset_n),
     .scan_en       (scan_en),
     .push          (slice_dram_wr_valid[0] && advance),
     .push_data     (slice_dram_wr_data),
@@ -304,7 +313,7 @@ module ecc_channel (
 
   ecc_error_counter u_error_counter (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n          (reset_n),
     .scan_en      (scan_en),
     .clear        (count_clear),
     .event_valid  (poison_event),
@@ -321,7 +330,7 @@ module ecc_channel (
   logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_history <= {reset_history[1:0], !rst_n};
+    reset_history <= {reset_history[1:0], !reset_n};
     if (&reset_history) begin
       reset_seen <= 1'b1;
     end
@@ -329,23 +338,23 @@ module ecc_channel (
 
   // hazards
   slot_single_user : assert property (
-    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     advance |-> $onehot0({write_valid, read_flight[0], commit_valid})
   );
 
   credit_limit : assert property (
-    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     outstanding <= 3'd6
   );
 
   slices_in_step : assert property (
-    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     slice_unit_rd_valid[0] == slice_unit_rd_valid[1]
     && slice_dram_wr_valid[0] == slice_dram_wr_valid[1]
   );
 
   slice_outputs_tracked : assert property (
-    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     slice_unit_rd_valid[0] == read_flight[4]
     && slice_dram_wr_valid[0] == write_flight[3]
   );

@@ -219,8 +219,18 @@ module ecc_slice #(
   assign scan_out = '0;
 
   // one region-map user a slot
+  // The check starts once a reset has been seen, because before it the valid
+  // registers hold any value, the local reset included.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   slot_single_user : assert property (
-    @(posedge pipeline_clk) disable iff (!reset_n)
+    @(posedge pipeline_clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(unit_wr_valid && read_valid_in)
     && !(unit_wr_valid && cfg_commit_valid)
     && !(read_valid_in && cfg_commit_valid)
