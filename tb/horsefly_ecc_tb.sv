@@ -164,6 +164,8 @@ module horsefly_ecc_tb;
   longint credit_refusals;
   longint measured_lines;
   bit measuring;
+  int claim_cycles [CHANNELS];
+  int max_claim_cycles;
   longint cover_write_stall [6];
   longint cover_read_stall [7];
 
@@ -256,10 +258,12 @@ module horsefly_ecc_tb;
     credit_refusals = 0;
     measured_lines = 0;
     measuring = 1'b0;
+    max_claim_cycles = 0;
     foreach (cover_write_stall[i]) cover_write_stall[i] = 0;
     foreach (cover_read_stall[i]) cover_read_stall[i] = 0;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       advances[ch] = 0;
+      claim_cycles[ch] = 0;
       last_accept_wr[ch] = -1;
       last_accept_rd[ch] = -1;
       write_percent[ch] = 0;
@@ -575,6 +579,14 @@ module horsefly_ecc_tb;
             && !((relaxed || commit_req_open || model.pending) && unit_wr_ready[ch] === 1'b0))
           fail($sformatf("ch%0d unit_wr_ready expected %0d seen %b (stall %0d, read waiting %0d, writes outstanding %0d)",
                          ch, predict_uwr, unit_wr_ready[ch], stall[ch], rd_waiting[ch], wr_lines[ch].size()));
+
+        // a commit refuses unit writes for its own slot, and not for long
+        if (predict_uwr && unit_wr_ready[ch] === 1'b0 && !relaxed) begin
+          claim_cycles[ch]++;
+          if (claim_cycles[ch] > max_claim_cycles) max_claim_cycles = claim_cycles[ch];
+          if (claim_cycles[ch] == 3)
+            fail($sformatf("ch%0d unit writes refused for a commit in 3 cycles that no read return took", ch));
+        end
         if (wr_lines[ch].size() >= 6 && unit_wr_valid[ch]) credit_refusals++;
       end
 
@@ -958,7 +970,10 @@ module horsefly_ecc_tb;
         reg_write = fw_write;
         reg_addr = fw_address;
         reg_wdata = fw_wdata;
-        if (fw_write && fw_address == ADDR_COMMIT) commit_req_open = 1'b1;
+        if (fw_write && fw_address == ADDR_COMMIT) begin
+          commit_req_open = 1'b1;
+          for (int ch = 0; ch < CHANNELS; ch++) claim_cycles[ch] = 0;
+        end
 
         waited = 0;
         cut = 1'b0;
@@ -2025,6 +2040,7 @@ module horsefly_ecc_tb;
     model_self_test();
     run_test();
 
+    $display("longest refusal of unit writes for a commit: %0d cycles", max_claim_cycles);
     $display("lines: %0d written, %0d read, %0d poisoned, %0d around commits; nominal latency %0d writes, %0d reads",
              lines_written, lines_read, lines_poisoned, lines_ambiguous, nominal_writes, nominal_reads);
     if (failures == 0) $display("BENCH PASS");
