@@ -1,0 +1,6 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,commit
+ecc_slice_first_pass,ecc_slice,place,173.3,0,,,,9051,50.1,7883c8e
+ecc_slice_first_pass,ecc_slice,cts,85.4,0,10.0,,,9128,50.5,7883c8e
+ecc_slice_first_pass,ecc_slice,global_route,95.1,0,10.7,3,,9142,50.6,7883c8e
+ecc_slice_first_pass,ecc_slice,final,115.2,0,11.6,,0,9158,50.7,7883c8e
+ecc_slice_first_pass,ecc_slice,signoff,118.9,0,13.1,,0,9158,50.7,7883c8e
