@@ -98,8 +98,9 @@ $(BUILD)/route.stamp: $(BUILD)/cts.odb $(SDC) flow/route.tcl $(CORNER_SCRIPTS) t
 
 $(BUILD)/routed.odb: $(BUILD)/route.stamp
 	$(LAYOUT_ENV) $(PINNED) $(call layout,flow/route.tcl) > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
-	grep -A3 '^GRT-\|overflow' $(BUILD)/route.log | tail -4 || true
-	sed -n '/^global_route timing/,$$p' $(BUILD)/route.log | grep -v '^wrote\|^$$\|^Group\|^---'
+	grep 'GRT-9010\|GRT-9011' $(BUILD)/route.log | head -2 || true
+	sed -n '/^global_route timing/,/^array output density/p' $(BUILD)/route.log | grep -v '^wrote\|^$$\|^Group\|^---'
+	grep 'Number of violations' $(BUILD)/route.log | tail -1
 
 route: $(BUILD)/routed.odb
 
