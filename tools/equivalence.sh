@@ -45,7 +45,7 @@ done
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}" > "$work/ref.log" 2>&1
 
-# candidate: a copy of the netlist without the scan outputs
+# candidate: a copy of the netlist without the scan outputs and the port buffers that drive them
 python3 - "$netlist" "$work/in/net.v" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
@@ -54,6 +54,7 @@ head = re.sub(r'\s*\bscan_out\b\s*,?', '', head).replace(',)', ')')
 head = re.sub(r',\s*$', '', head)
 body = re.sub(r'^\s*output \[\d+:\d+\] scan_out;\n', '', body, flags=re.M)
 body = re.sub(r'^\s*assign scan_out\[\d+\] = [^;]*;\n', '', body, flags=re.M)
+body = re.sub(r'^ *\S+ \S+ \([^;]*\.\w+\(scan_out\[\d+\]\)\);\n', '', body, flags=re.M)
 open(sys.argv[2], 'w').write(head + ');' + body)
 EOF
 
