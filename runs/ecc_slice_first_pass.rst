@@ -30,7 +30,7 @@ otherwise bars with the other thin cells. The routed slice holds 1,468 of them.
 
    * - after the tree, repair at SS and FF
      - first try
-     - SRAM buffers and delay cells
+     - SRAM buffers and delay cells (port buffers too)
    * - SRAM clock against the register mean (SS)
      - +37 to +53 ps
      - 0 to +12 ps
