@@ -111,6 +111,10 @@ module horsefly_ecc_tb;
     return below(100) < percent;
   endfunction
 
+  function bit [31:0] random32();
+    return 32'(random64());
+  endfunction
+
   function bit [255:0] random256();
     return {random64(), random64(), random64(), random64()};
   endfunction
@@ -1000,9 +1004,9 @@ module horsefly_ecc_tb;
         if (fw_done) repeat (below(4)) reg_edge();
         reg_edge();
         reg_req = 1'b0;
-        reg_write = random64();
-        reg_addr = random64();
-        reg_wdata = random64();
+        reg_write = random64() & 64'h1;
+        reg_addr = 8'(random64());
+        reg_wdata = random32();
         if (fw_done) begin
           waited = 0;
           do begin
@@ -1044,7 +1048,7 @@ module horsefly_ecc_tb;
     bit done;
     bit excused;
     for (int attempt = 0; attempt < 4; attempt++) begin
-      reg_access(1'b0, address, random64(), rdata, error, done, excused);
+      reg_access(1'b0, address, random32(), rdata, error, done, excused);
       if (!done || !(error && excused)) break;
     end
     if (!done) return;
@@ -1057,15 +1061,15 @@ module horsefly_ecc_tb;
 
   task automatic check_error_registers();
     for (int p = 0; p < CHANNELS; p++) begin
-      read_register_check(ADDR_ERR_COUNT + 4 * p);
-      read_register_check(ADDR_ERR_REGION + 4 * p);
+      read_register_check(8'(ADDR_ERR_COUNT + 4 * p));
+      read_register_check(8'(ADDR_ERR_REGION + 4 * p));
     end
   endtask
 
   // Table writes
   task automatic do_stage(bit [255:0] word, int words);
     for (int w = 0; w < words; w++)
-      if (!stage_known[w] || stage_word[w] != word[32 * w +: 32]) do_write(ADDR_STAGE + w, word[32 * w +: 32]);
+      if (!stage_known[w] || stage_word[w] != word[32 * w +: 32]) do_write(8'(ADDR_STAGE + w), word[32 * w +: 32]);
   endtask
 
   // Returns 1 when the commit was acknowledged without error. A commit cut by
@@ -1653,19 +1657,19 @@ module horsefly_ecc_tb;
     cycles(50);
     poisoned_before = lines_poisoned;
     start = $realtime;
-    reg_access(1'b1, ADDR_ERR_COUNT + 4 * ch, random64(), rdata, error, done, excused);
+    reg_access(1'b1, 8'(ADDR_ERR_COUNT + 4 * ch), random32(), rdata, error, done, excused);
     poisoned_after = lines_poisoned;
     cycles(40);
     drain();
     error_kind = -1;
 
     // the clear landed between the request and the acknowledge
-    reg_access(1'b0, ADDR_ERR_COUNT + 4 * ch, 0, rdata, error, done, excused);
+    reg_access(1'b0, 8'(ADDR_ERR_COUNT + 4 * ch), 0, rdata, error, done, excused);
     if (error || rdata < lines_poisoned - poisoned_after || rdata > lines_poisoned - poisoned_before)
       fail($sformatf("ch%0d ERR_COUNT after a clear under poisoned traffic is %0d, expected %0d to %0d",
                      ch, rdata, lines_poisoned - poisoned_after, lines_poisoned - poisoned_before));
     model.err_count[ch] = rdata;
-    read_register_check(ADDR_ERR_REGION + 4 * ch);
+    read_register_check(8'(ADDR_ERR_REGION + 4 * ch));
   endtask
 
   task automatic test_errors();
@@ -1731,10 +1735,10 @@ module horsefly_ecc_tb;
     map_entry = make_entry(random_perm(), variants[1]);
     stage({192'h0, map_entry}, 2);
     for (int a = 0; a < 256; a++)
-      if (!access_allowed(1'b1, a)) write_register(a, random64());
+      if (!access_allowed(1'b1, a)) write_register(a, random32());
     read_register_check(ADDR_CONTROL);
     check_error_registers();
-    for (int w = 0; w < 8; w++) read_register_check(ADDR_STAGE + w);
+    for (int w = 0; w < 8; w++) read_register_check(8'(ADDR_STAGE + w));
     read_register_check(ADDR_COMMIT);
 
     // commit from the staging left before those writes, then traffic on it,
@@ -1755,7 +1759,7 @@ module horsefly_ecc_tb;
     check_error_registers();
 
     // clears
-    for (int p = 0; p < CHANNELS; p++) write_register(ADDR_ERR_COUNT + 4 * p, random64());
+    for (int p = 0; p < CHANNELS; p++) write_register(8'(ADDR_ERR_COUNT + 4 * p), random32());
     check_error_registers();
   endtask
 
@@ -1764,7 +1768,7 @@ module horsefly_ecc_tb;
     // Staging that no commit asked for, so that a commit the reset starts on
     // its own would show in the tables. The last word also looks like a
     // commit of an entry in use, in case a stray commit takes its fields.
-    for (int w = 0; w < 7; w++) write_register(ADDR_STAGE + w, random64());
+    for (int w = 0; w < 7; w++) write_register(8'(ADDR_STAGE + w), random32());
     if (chance(50)) write_register(ADDR_STAGE + 7, {random64() >> 11, 3'd4, pool[below(pool.size())]});
     else write_register(ADDR_STAGE + 7, {random64() >> 11, 1'b0, 2'(below(4)), 2'b00, variants[below(variants.size())]});
 
@@ -1814,7 +1818,7 @@ module horsefly_ecc_tb;
     // with the port idle: the last request was a counter clear, which a
     // register side that replayed its held request would repeat
     drain();
-    write_register(ADDR_ERR_COUNT + 4 * below(CHANNELS), random64());
+    write_register(8'(ADDR_ERR_COUNT + 4 * below(CHANNELS)), random32());
     set_traffic(70, 50, 100, 100);
     cycles(200);
     reg_reset(10);
@@ -1892,7 +1896,7 @@ module horsefly_ecc_tb;
 
     // With the slot still taken by read returns, a core side that took the
     // request again would be busy now and leave the next request waiting.
-    reg_access(1'b0, ADDR_ID, random64(), rdata, error, done, excused, 200);
+    reg_access(1'b0, ADDR_ID, random32(), rdata, error, done, excused, 200);
     if (!done || error || rdata !== ID_VALUE)
       fail($sformatf("ID read after a cut commit: done %0d reg_error %0d data %h", done, error, rdata));
 
