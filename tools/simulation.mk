@@ -1,0 +1,9 @@
+# Simulator command lines for the project's own checks (scripts/checks.mk)
+
+SIMULATOR ?= poppy
+
+# $(call simulate_rtl,TOP,SOURCES): one run in four states, compiled and started at once
+simulate_rtl = $(SIMULATOR) sim --top $(1) --threads 4 --seed 1 $(2)
+
+# $(call simulate_gates,TOP,INCLUDE_DIR,SOURCES): the same on netlists, with the cells' specify blocks off
+simulate_gates = $(SIMULATOR) sim --top $(1) --threads 4 --seed 1 -nospecify +incdir+$(2) $(3)
