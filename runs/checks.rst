@@ -1,0 +1,140 @@
+Project checks: first results
+=============================
+
+Sign-off does not trace scan chains, run the design in four states, time the
+two levels flat, or measure the idle power ratio, the SLVT share and the
+slice utilization. The project's own checks in ``scripts/checks.mk`` do, and
+each prints ``FIGURE`` lines and fails on a miss or on an input it cannot
+read. These are their first runs, on the slice's first routed layout and on
+the top as far as it was built then (synthesized and placed, not routed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - input
+     - figure
+     - result
+   * - ``scan-shift``
+     - slice ``placed.v``
+     - ``scan_chain_failures 0``
+     - pass
+   * - ``scan-shift``
+     - slice ``final.v``
+     - ``scan_chain_failures 0``
+     - pass
+   * - ``four-state-rtl``
+     - RTL of both levels
+     - ``unknown_control_samples 0``
+     - fail, an assertion (below)
+   * - ``four-state-netlist``
+     - top ``synth.v``, slice ``final.v``
+     - ``unknown_control_samples 65117``
+     - fail (below)
+   * - ``slvt-share``
+     - slice ``final.def``
+     - ``slvt_pct 0.3``
+     - pass
+   * - ``slvt-share``
+     - top ``placed.def``
+     - ``slvt_pct 3.3``
+     - pass, to be repeated on the routed top
+   * - ``utilization``
+     - slice ``final.def``
+     - ``utilization_pct 50.7``
+     - fail, 1.3 points under the 52% target
+
+Scan shift
+----------
+
+The chains are traced from the netlist, through repair buffers and
+inverters, and each is then shifted at 10 ns with ``scan_en`` held high for
+its length plus 320 cycles of a pseudo-random stream of its own. Each of the
+slice's four chains holds 395 flops, with an odd parity, so its output is
+inverted::
+
+   chain 0: 395 flops, 16 inverters, inverted, last read_data_in[1]$_DFF_P_
+   chain 1: 395 flops, 4 inverters, inverted, last u_staging.g_word[7].word[13]$_DFF_P_
+   chain 2: 395 flops, 6 inverters, inverted, last g_lane[1].u_lane.data_2[62]$_DFF_P_
+   chain 3: 395 flops, 46 inverters, inverted, last write_data_0[1]$_DFF_P_
+   FIGURE scan_chain_failures 0 limit 0 PASS
+
+The top has no netlist with stitched chains yet. On its synthesized netlist
+with the routed slices the 32 slice chains shift through the root clock
+gates, and chains 32 to 63 have no flops, as expected before stitching.
+
+Four-state power-up
+-------------------
+
+The run holds both resets for exactly their minimum length (10 cycles of
+each clock), loads one region and one variant through the register port, and
+sends 12 writes and 12 reads on every channel.
+
+On the RTL no control output is unknown, and all 48 lines come out each way.
+The run still fails, because the slice's assertion ``slot_single_user``
+fails at 0.5 and 1.5 ns in all eight slices while ``reset_n`` is unknown.
+``disable iff (!reset_n)`` does not disable it for an unknown ``reset_n``.
+Writing ``disable iff (reset_n !== 1'b1)`` would.
+
+On the netlists ``unit_wr_ready`` is unknown from 19 ns, eight cycles after
+``rst_core_n`` rises, and ``reg_ack`` and ``reg_error`` from the first
+register request. Traced back from ``unit_wr_ready[0]``::
+
+   unit_wr_ready[0]  <- u_channel_0.commit_pending   (D unknown from 19 ns)
+                     <- u_config.commit_request
+                     <- u_config.run                  (D unknown from 16 ns)
+                     <- the synchronized request from the clk_reg side
+
+The core reset ends at about 10 ns, while the register side is still in its
+own reset, which takes effect only at its third ``clk_reg`` edge (25 ns). In
+between, the core side samples the register side's unknown request and
+reset-flag acknowledge. The same run with ``rst_core_n`` held past that point
+(110 cycles) passes on the netlists with every line through. Whether the
+window can take a request in silicon, or the unknown is pessimism of the
+gate models, is a question for the register port's design. The specification
+allows the resets to be released in any order at their minimum length.
+
+Utilization
+-----------
+
+The routed slice holds 2,175.5 um2 of cells, 55.4 um2 of taps and 6,926.6 um2
+of macros in a core of 18,079.5 um2, which is 50.7%. The check accepts 52%
+within one point. ``report_design_area`` gives the same sum (9,158 um2).
+
+Bad inputs
+----------
+
+Each check was seen to fail on an input made bad on purpose, from copies in
+``build/checks/bad``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``scan-shift``
+     - slice ``final.v`` with ``SE`` of one flop of chain 1 tied low
+     - ``chain 1: 395 flops traced, no shifted bit came out``, 1 failure
+   * - ``scan-shift``
+     - slice ``final.v`` with the last flop of chain 0 renamed to a synchronizer's first stage
+     - ``ends on synchronizer first stage``, 1 failure
+   * - ``scan-shift``
+     - a statement the reader does not know, and a netlist that does not exist
+     - ``netlist not read``, and ``missing input``
+   * - ``four-state-netlist``
+     - top ``synth.v`` with the root gate enable of slice 0 tied low, resets as in the passing run above
+     - ``unit_rd_valid``, ``unit_rd_poison`` and ``dram_wr_valid`` of channel 0 unknown from 114 ns
+   * - ``slvt-share``
+     - slice ``final.def`` with every RVT cell made SLVT
+     - ``slvt_pct 99.9``, fail
+   * - ``utilization``
+     - a DEF that does not exist
+     - ``missing input``, no figure, fail
+
+Not run yet
+-----------
+
+The scan shift of the top, the four-state run on the routed top and the SLVT
+share of the routed top wait for ``build/horsefly_ecc/final.v`` and
+``final.def``, and fail with ``missing input`` until then.
