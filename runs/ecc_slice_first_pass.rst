@@ -133,7 +133,8 @@ start. With that assertion changed in the checkout, the second whole run (with
 ``--record``) and a third run of gatesim alone passed them. The mutant score
 belongs to the testbench and stands in ``signoff/pending``. The second run
 wrote the figures to ``runs/signoff.csv``, against which the record check
-compares later runs.
+compares later runs. A last whole run ended ``SIGNOFF OPEN`` with 27 checks
+passed and only the mutant score open.
 
 Antenna rules are not checked, because the kit has none. The SRAMs have no
 layout and a typical-only timing view, so DRC and LVS take them as black boxes
