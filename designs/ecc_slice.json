@@ -52,7 +52,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=slots +seed=5",
+      "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=bad_tables +seed=8",
+      "+test=errors +seed=9",
+      "+test=registers +seed=10",
+      "+test=slots +seed=11",
+      "+test=errors +seed=12"
     ]
   },
   "macros": [

@@ -36,4 +36,4 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
