@@ -1,6 +1,7 @@
 # Synthesis of a level that holds hardened blocks, with gatesyn
 # gatesyn tools/synth_top.tcl TOP SDC NETLIST STAGES_DIR BLOCK_LIBERTY RTL_FILES...
-# The blocks are cells of their own Liberty views, so their RTL is not among the files.
+# The blocks are cells of their own Liberty views, so their RTL is not among the files. With - for the
+# view, the block is a black box and its RTL file gives the ports.
 lassign $argv top sdc netlist stages block_liberty
 set sources [lrange $argv 5 end]
 
@@ -17,7 +18,9 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram7_64x256.lib
 read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $block_liberty
+if {$block_liberty ne "-"} {
+  read_liberty $block_liberty
+}
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
@@ -37,7 +40,13 @@ set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top {*}$sources
+# Without a block view (an early check before the block is routed) the block is a black box with the
+# ports of its RTL.
+set boxes {}
+if {$block_liberty eq "-"} {
+  set boxes [list -blackbox ecc_slice]
+}
+read_rtl -top $top {*}$boxes {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
