@@ -34,6 +34,7 @@ KLAYOUT ?= klayout
 LAYOUT_CPUS ?= 0-7
 PINNED := taskset -c $(LAYOUT_CPUS)
 
+.PHONY: ci-function ci-early
 .PHONY: all synth floorplan place cts route final views picture check-floorplan equivalence flow-checks slice-place \
   signoff-slice ci ci-slice clean FORCE
 all: place
@@ -173,7 +174,22 @@ equivalence: $(BUILD)/placed.odb
 	tail -1 $(BUILD)/equivalence.log
 
 # continuous integration: the slice through placement, its checks, and the placed netlist against the RTL
-ci: ci-slice
+ci: ci-function ci-slice ci-early
+
+# bench, coverage and mutants of both levels on the RTL
+ci-function:
+	signoff run signoff/ecc_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/ecc_slice_function
+	signoff run signoff/horsefly_ecc.toml --only lock,design,bench,coverage,mutants --out build/ci/horsefly_ecc_function
+
+# constraints of both levels in every mode and corner: the slice on its placed database, the top on a
+# netlist whose slices are black boxes, since CI routes no slice
+EARLY := build/horsefly_ecc/early
+ci-early: ci-slice
+	signoff run signoff/ecc_slice.toml --early build/ecc_slice/placed.def --out build/ci/ecc_slice_early
+	mkdir -p $(EARLY)
+	$(call synthesize_top,horsefly_ecc,constraints/horsefly_ecc_func.sdc,$(EARLY)/synth.v,$(EARLY)/stages,-,$(TOP_RTL) rtl/ecc_slice.sv) \
+	  > $(EARLY)/synth.log 2>&1 || { tail -20 $(EARLY)/synth.log; exit 1; }
+	signoff run signoff/horsefly_ecc.toml --early $(EARLY)/synth.v --out build/ci/horsefly_ecc_early
 
 ci-slice:
 	$(MAKE) LEVEL=ecc_slice place
