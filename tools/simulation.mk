@@ -2,8 +2,9 @@
 
 SIMULATOR ?= poppy
 
-# $(call simulate_rtl,TOP,SOURCES): one run in four states, compiled and started at once
-simulate_rtl = $(SIMULATOR) sim --top $(1) --threads 4 --seed 1 $(2)
+# $(call simulate_rtl,TOPS,SOURCES): one run in four states, compiled and started at once
+simulate_rtl = $(SIMULATOR) sim $(addprefix --top ,$(1)) --threads 4 --seed 1 $(2)
 
-# $(call simulate_gates,TOP,INCLUDE_DIR,SOURCES): the same on netlists, with the cells' specify blocks off
-simulate_gates = $(SIMULATOR) sim --top $(1) --threads 4 --seed 1 -nospecify +incdir+$(2) $(3)
+# $(call simulate_gates,TOPS,INCLUDE_DIR,SOURCES,DEFINES): the same on netlists, with the cells' specify blocks off
+simulate_gates = $(SIMULATOR) sim $(addprefix --top ,$(1)) --threads 4 --seed 1 -nospecify +incdir+$(2) \
+  $(addprefix +define+,$(4)) $(3)
