@@ -7,6 +7,7 @@ include tools/simulation.mk
 CHECKS := build/checks
 CHECK_LEVEL ?= $(LEVEL)
 OPENROAD ?= openroad
+STA ?= sta
 CHECK_SECONDS ?= 3600
 MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 SLICE_LEF := build/ecc_slice/views/ecc_slice.lef
@@ -16,8 +17,9 @@ netlists_horsefly_ecc := build/horsefly_ecc/final.v build/ecc_slice/final.v
 CHECK_NETLISTS ?= $(netlists_$(CHECK_LEVEL))
 CHECK_DEF ?= build/$(CHECK_LEVEL)/final.def
 abstracts_horsefly_ecc := $(SLICE_LEF)
+slice_spefs_horsefly_ecc := $(foreach slice,0 1 2 3 4 5 6 7,u_slice_$(slice) build/ecc_slice/final.spef)
 
-.PHONY: checks scan-shift four-state-rtl four-state-netlist slvt-share utilization
+.PHONY: checks scan-shift four-state-rtl four-state-netlist slvt-share utilization idle-power flat-timing clock-skew
 
 # $(call check,LOG,COMMAND): runs COMMAND into LOG and shows its figures; fails when COMMAND fails or
 # times out, when a figure fails, and when there is no figure
@@ -58,7 +60,7 @@ scan-shift: $(CELL_MODELS)
 	  $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLISTS)))
 
 # four-state power-up of the top, on the RTL and on the netlists of both levels
-TOP_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/horsefly_ecc.json'))['files']))")
+TOP_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/horsefly_ecc.json'))['files']))")
 FOUR_STATE_NETLISTS ?= $(netlists_horsefly_ecc)
 
 four-state-rtl:
@@ -80,8 +82,59 @@ UTILIZATION_DEF ?= build/ecc_slice/final.def
 utilization:
 	$(call check,$(CHECKS)/utilization.log,env CHECK_DEF=$(UTILIZATION_DEF) $(OPENROAD) -no_init -exit scripts/utilization.tcl)
 
+# idle power against the workload: both bench runs on the level's final netlist, each repeated to write
+# its activity window only, then power at the typical corner with the level's parasitics
+bench_json = python3 -c "import json; value = json.load(open('designs/$(1).json'))['bench']$(2); \
+  print(' '.join(value) if isinstance(value, list) else value)"
+POWER := $(CHECKS)/power_$(CHECK_LEVEL)
+power_bench_ecc_slice = rtl/ecc_clock_gate.sv $(shell $(call bench_json,ecc_slice,['files']))
+power_bench_horsefly_ecc = $(shell $(call bench_json,horsefly_ecc,['files']))
+power_scope_ecc_slice = horsefly_ecc_tb.$(shell $(call bench_json,ecc_slice,.get('instance')))
+power_scope_horsefly_ecc := horsefly_ecc_tb.dut
+POWER_SPEF ?= build/$(CHECK_LEVEL)/final.spef
+power_runs := workload:+test=workload+seed=1 idle:+test=idle+seed=2
+power_sources = $(power_bench_$(CHECK_LEVEL)) $(CHECK_NETLISTS) $(MACRO_MODELS) $(CELL_MODELS)
+idle-power: $(CELL_MODELS)
+	$(call present,$(CHECK_NETLISTS) $(POWER_SPEF))
+	@mkdir -p $(POWER)
+	rm -f $(POWER)/*.vcd
+	for run in $(power_runs); do \
+	  name=$${run%%:*}; plusargs=$$(echo $${run#*:} | sed 's/+/ +/g'); \
+	  timeout $(CHECK_SECONDS) $(call simulate_gates,horsefly_ecc_tb,$(POWER),$(power_sources) $$plusargs +period_ns=1) \
+	    > $(POWER)/$$name.log 2>&1 || true; \
+	  tail -1 $(POWER)/$$name.log | grep -q '^BENCH PASS' || { tail -5 $(POWER)/$$name.log; echo "$$name run failed"; exit 1; }; \
+	  from=$$(sed -n "s/^FIGURE $${name}_start_ns //p" $(POWER)/$$name.log); \
+	  to=$$(sed -n "s/^FIGURE $${name}_end_ns //p" $(POWER)/$$name.log); \
+	  test -n "$$from" -a -n "$$to" || { echo "$$name run gave no window"; exit 1; }; \
+	  timeout $(CHECK_SECONDS) $(call simulate_gates,horsefly_ecc_tb activity_window,$(POWER),$(power_sources) \
+	    scripts/activity_window.sv $$plusargs +period_ns=1 +activity_file=$(POWER)/$$name.vcd \
+	    +activity_from_ns=$$from +activity_to_ns=$$to,ACTIVITY_SCOPE=$(power_scope_$(CHECK_LEVEL))) \
+	    > $(POWER)/$${name}_activity.log 2>&1 || { tail -5 $(POWER)/$${name}_activity.log; exit 1; }; \
+	  echo "$$name window $$from to $$to ns"; \
+	done
+	$(call check,$(POWER)/power.log,env POWER_DESIGN=$(CHECK_LEVEL) POWER_BUILD=$(POWER) \
+	  POWER_SCOPE=$(subst .,/,$(power_scope_$(CHECK_LEVEL))) POWER_NETLISTS="$(CHECK_NETLISTS)" \
+	  POWER_SPEF=$(POWER_SPEF) POWER_INSTANCE_SPEFS="$(slice_spefs_$(CHECK_LEVEL))" \
+	  POWER_SDC=constraints/$(CHECK_LEVEL)_func.sdc $(STA) -no_init -no_splash -threads 4 -exit scripts/idle_power.tcl)
+
+# flat timing of both levels, each corner and mode in a session of its own; the functional sessions also
+# give the clk_core skew over every sink of both levels
+FLAT := $(CHECKS)/flat
+FLAT_NETLISTS ?= build/ecc_slice/final.v build/horsefly_ecc/final.v
+FLAT_SPEF ?= build/horsefly_ecc/final.spef
+flat_sessions := func_SS func_FF shift_SS shift_FF
+
+flat-timing: $(addprefix flat-timing-,$(flat_sessions))
+clock-skew: flat-timing-func_SS flat-timing-func_FF
+
+flat-timing-%:
+	$(call present,$(FLAT_NETLISTS) $(FLAT_SPEF) build/ecc_slice/final.spef)
+	$(call check,$(FLAT)/$*.log,env FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_DESIGN=horsefly_ecc FLAT_REPORTS=$(FLAT) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEF="$(FLAT_SPEF)" \
+	  FLAT_INSTANCE_SPEFS="$(slice_spefs_horsefly_ecc)" $(STA) -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl)
+
 # all checks at both levels; the Makefile may include this file already
 checks_make := $(MAKE) -f Makefile $(if $(shell grep -s '^include scripts/checks.mk' Makefile),,-f scripts/checks.mk)
 checks:
-	$(checks_make) -k CHECK_LEVEL=ecc_slice scan-shift slvt-share utilization
-	$(checks_make) -k CHECK_LEVEL=horsefly_ecc scan-shift slvt-share four-state-rtl four-state-netlist
+	$(checks_make) -k CHECK_LEVEL=ecc_slice scan-shift slvt-share utilization idle-power
+	$(checks_make) -k CHECK_LEVEL=horsefly_ecc scan-shift slvt-share four-state-rtl four-state-netlist idle-power flat-timing
