@@ -43,6 +43,10 @@ the top as far as it was built then (synthesized and placed, not routed).
      - slice ``final.def``
      - ``utilization_pct 50.7``
      - fail, 1.3 points under the 52% target
+   * - ``idle-power``
+     - slice ``final.v`` and ``final.spef``, instance ``u_slice_0``
+     - ``idle_power_pct 0.8``
+     - pass
 
 Scan shift
 ----------
@@ -101,6 +105,46 @@ The routed slice holds 2,175.5 um2 of cells, 55.4 um2 of taps and 6,926.6 um2
 of macros in a core of 18,079.5 um2, which is 50.7%. The check accepts 52%
 within one point. ``report_design_area`` gives the same sum (9,158 um2).
 
+Idle power
+----------
+
+Both runs of the testbench (``+test=workload +seed=1`` and ``+test=idle
++seed=2``) pass with the routed slice netlist in all eight slices. Each run is
+then repeated to write the value changes of ``dut.u_slice_0`` over the window
+that the first run printed, and power is taken at the typical corner with the
+slice's parasitics. Every one of the 57,754 pins is annotated in both
+windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window (ns)
+     - standard cells (mW)
+     - macros (mW)
+   * - workload
+     - 19,556 to 23,556
+     - 7.180
+     - 14.101
+   * - idle
+     - 9,925 to 14,925
+     - 0.054
+     - 0.644
+
+The slice's clock is stopped at its root gate for the whole idle window, so
+the slice contributes only leakage and the clock pins up to its gates. The
+figure that matters is the top's, where the trunk, the valid registers and
+the channel controllers keep running.
+
+Flat timing and skew
+--------------------
+
+The script ran on the synthesized top with the eight routed slices and their
+parasitics, to try it: 80 seconds a session in sta at about 176,000 cells,
+25,360 ``clk_core`` sinks found, and no register left without a clock in
+either mode. Its figures mean nothing before the top has a clock tree and
+parasitics, so they are not given here.
+
 Bad inputs
 ----------
 
@@ -131,10 +175,17 @@ Each check was seen to fail on an input made bad on purpose, from copies in
    * - ``utilization``
      - a DEF that does not exist
      - ``missing input``, no figure, fail
+   * - ``idle-power``
+     - the workload window's activity given as the idle window's
+     - ``idle_power_pct 100.0``, fail
+   * - ``flat-timing``
+     - the top's ``final.v``, which does not exist yet
+     - ``missing input`` in all four sessions
 
 Not run yet
 -----------
 
-The scan shift of the top, the four-state run on the routed top and the SLVT
-share of the routed top wait for ``build/horsefly_ecc/final.v`` and
-``final.def``, and fail with ``missing input`` until then.
+The scan shift of the top, the four-state run on the routed top, the SLVT
+share and idle power of the top, and the flat timing and skew of both levels
+wait for ``build/horsefly_ecc/final.v``, ``final.def`` and ``final.spef``,
+and fail with ``missing input`` until then.
