@@ -352,10 +352,13 @@ The ready outputs rise within 8 cycles of ``clk_core`` after ``rst_core_n``
 rises, and the first transfer accepted then is carried out normally.
 
 ``rst_reg_n`` alone. ``reg_ack`` and ``reg_error`` fall, and the register side
-waits as above. The core side and all traffic run on.
+waits as above. The core side and all traffic run on. The core side watches
+``rst_reg_n`` through a synchronizer of its own and takes no request while it
+is asserted, because the register side's registers are cleared only at its
+third ``clk_reg`` edge and may show a request before that.
 
-Both together. The block starts as after power-up. The tables keep their
-contents.
+Both together. The block starts as after power-up, in either order of
+release. The tables keep their contents.
 
 Scan
 ----

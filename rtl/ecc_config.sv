@@ -15,6 +15,7 @@ module ecc_config (
   input  logic [7:0]   request_address,
   input  logic [31:0]  request_data,
   input  logic         flag_acknowledge,
+  input  logic         register_reset_n,
   output logic         acknowledge,
   output logic         busy,
   output logic         reset_flag,
@@ -40,6 +41,7 @@ module ecc_config (
 
   logic        request_seen;
   logic        flag_acknowledge_seen;
+  logic        register_running;
   logic        armed;
   logic        take;
   logic        request_clk;
@@ -81,25 +83,36 @@ module ecc_config (
     .sync_out (flag_acknowledge_seen)
   );
 
+  // The register side's own reset takes effect only at its third clk_reg
+  // edge, and until then its request and flag acknowledge may hold anything.
+  // We watch the reset pin itself, so that nothing from the register side is
+  // taken while it is in reset (a core reset assumes it is).
+  ecc_sync u_register_reset_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (register_reset_n),
+    .sync_out (register_running)
+  );
+
   // reset flag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_flag <= 1'b1;
-    end else if (flag_acknowledge_seen) begin
+    end else if (flag_acknowledge_seen && register_running) begin
       reset_flag <= 1'b0;
     end
   end
 
   // request handshake
-  // After a reset, and while the flag is up, a request is taken only once it
-  // has been seen low, because a request still high then may already have
-  // ended in error on the register side.
+  // After a reset, and while the flag is up or the register side is in reset,
+  // a request is taken only once it has been seen low, because a request
+  // still high then may already have ended in error on the register side.
   assign take = request_seen && armed && !busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (take || reset_flag) begin
+    end else if (take || reset_flag || !register_running) begin
       armed <= 1'b0;
     end else if (!request_seen) begin
       armed <= 1'b1;

@@ -133,6 +133,7 @@ module horsefly_ecc (
     .request_address  (request_address),
     .request_data     (request_data),
     .flag_acknowledge (flag_acknowledge),
+    .register_reset_n (rst_reg_n),
     .acknowledge      (core_acknowledge),
     .busy             (core_busy),
     .reset_flag       (core_reset_flag),
