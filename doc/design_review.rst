@@ -2,7 +2,8 @@ Horsefly-ECC design review
 ==========================
 
 The architecture was reviewed against the block implementation specification
-before design work began, and a second review of it found R15 and R16. Each
+before design work began, and a second review of it found R15 and R16. R17
+came from the project's own four-state run. Each
 finding below has a failing case worked through the design, and the fix now
 in *Horsefly-ECC specification* or the reason for none. Bench runs are named
 by their plusarg (``+test=NAME``).
@@ -160,3 +161,16 @@ by their plusarg (``+test=NAME``).
        side in a four-phase exchange. The open request ends with
        ``reg_error`` high, and firmware reloads staging and repeats it.
      - ``resets``, with a core reset at each cycle of a register request
+   * - R17
+     - Both resets at their minimum length at power-up, from a random state.
+       ``rst_core_n`` ends after 10 ns, but the register side clears its
+       registers only at its third ``clk_reg`` edge, about 25 ns. In between,
+       its forwarded request and flag acknowledge may hold anything, and the
+       core side can take a request that firmware never made. Found by the
+       project's own four-state run on the netlists, not by the plan's
+       readers.
+     - serious
+     - The core side watches ``rst_reg_n`` through a synchronizer of its own
+       and takes no request, and keeps its reset flag, while it is asserted.
+     - The four-state power-up run (``make four-state-netlist``), 65,117
+       unknown control samples before the fix and none after

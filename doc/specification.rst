@@ -8,7 +8,8 @@ must carry the host's chipkill check symbols, and the unit's reads of host
 data are checked against the same code. The block is built in ASAP7 for
 ``clk_core`` at 1.0 GHz as eight identical hardened slices (``ecc_slice``,
 instances ``u_slice_0`` to ``u_slice_7``) under one top level
-(``horsefly_ecc``). It holds about 192,000 cells and 40 SRAM macros.
+(``horsefly_ecc``), with 40 SRAM macros. The plan counted about 192,000
+cells, and the first synthesis about 131,000 (see "Area and utilization").
 
 What the ports and registers do is given in *Horsefly-ECC interface*. This
 document explains how the design does it and where its sizes and margins
@@ -143,12 +144,15 @@ The DRAM write output never stalls the channel. A DRAM controller may hold
 read returns would be lost or the channel would hang. The write output is
 therefore a six-entry queue per channel whose head is the output port
 register. A credit count lets a unit write in only while fewer than six writes
-are outstanding, so the queue cannot overflow. Six covers the 5-cycle write
-latency plus the cycle of the output transfer, which is what full rate needs.
-A write accepted at edge a is taken at a+6 at the earliest, so six writes are
-outstanding in every cycle of a full-rate stream. The queue costs 4 x 6 x 321
-= 7,704 flops in the top, of which the output register and skid entry that
-it replaces were 2,568.
+are outstanding, so the queue cannot overflow. A write accepted at edge a is
+taken at a+6 at the earliest, and ``unit_wr_ready`` may not look at
+``dram_wr_ready`` in the same cycle, so a credit comes back one edge after the
+take. A stream of writes alone therefore runs at six lines in seven cycles
+(about 110 data bytes a cycle for the block). Mixed traffic keeps full rate,
+because the reads fill the other slots: the workload run measures 121.5 bytes
+a cycle. Full rate for writes alone would need a seventh entry, 1,284 more
+flops. The queue costs 4 x 6 x 321 = 7,704 flops in the top, of which the
+output register and skid entry that it replaces were 2,568.
 
 Every edge gives the region-map slot to at most one user. At an advancing edge
 that user is a write in the top's input register, a read in the slice's
@@ -181,7 +185,38 @@ with ``hold`` low in the cycle before). ``hold`` is a top register that closes
 the slice's pipeline gate. ``cfg_stage_*`` writes the staging register at the
 next edge through a gate of its own, whether or not ``hold`` is high. Every
 slice output is a register. The slice's input and output delays are set
-from these rules.
+from these rules, as below. Every budget counts from the mean clock arrival at
+the slice's registers, with a BUFx4 driver and a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - functional
+   * - ``unit_wr_*``, ``unit_rd_*``, ``dram_rd_*``, ``dram_wr_*``
+     - north and south
+     - 300 ps in and out
+   * - ``hold``
+     - west
+     - 300 ps
+   * - ``rst_core_n``, ``cfg_*``
+     - west
+     - 500 ps
+   * - ``scan_in``, ``scan_out``
+     - west
+     - 60% of the period, in both modes
+   * - ``scan_en``
+     - west
+     - held at 0 (functional) or 1 (shift)
+
+The unit and DRAM ports leave the top about 210 ps for its longest wire, the
+far row's 160 um on M7 over the near slice (95 ps clock to output, two
+repeaters at about 45 ps and 25 ps of wire), and 90 ps of margin. The slice
+keeps 670 ps, enough for the region index to reach the region map at the
+south end. The reset and table-write inputs are broadcast from the west strip
+to slices up to 460 um away, about 300 ps with repeaters. The scan ports add
+the top's crossing of the die to its own 30% pin budget.
 
 Tables and registers
 --------------------
@@ -281,6 +316,12 @@ side takes no request until it has seen the forwarded request low. Firmware
 then reloads staging and repeats the request. Note that a commit cut by a core
 reset may have written some channels and not others.
 
+Each channel takes its own registered copy of the synchronized core reset, so
+that its two ready outputs start from a register inside the channel rather
+than from the one synchronizer at the west edge. The readies fall in the cycle
+in which that copy asserts, and the channel's registers clear at the next
+edge.
+
 A reset of ``clk_reg`` alone clears the register side's handshake state,
 ``reg_ack`` and ``reg_error``. The core side and all traffic run on, and a
 request that the core side has taken is carried out. After the reset the
@@ -289,6 +330,14 @@ through a synchronizer, so an acknowledge still owed to an old request cannot
 complete a new one. The register side's address and data holding registers
 are not reset, so a ``clk_reg`` reset cannot change data that the core side
 may be latching.
+
+The core side also watches ``rst_reg_n`` through a synchronizer of its own and
+takes no request while it is asserted. The register side's registers clear
+only at its third ``clk_reg`` edge after ``rst_reg_n`` falls, and before that
+its forwarded request and flag acknowledge can hold anything. At power-up with
+both resets at their minimum the core reset ends first, and without this rule
+the core side could take a request that nobody made. The project's four-state
+run showed it as unknown control outputs on the netlists.
 
 The minimum length of each reset covers every clock, pipeline and handshake
 that it must clear. We count edges of the clock concerned from the first edge
@@ -306,6 +355,9 @@ that samples the reset asserted.
    * - second synchronizer flop, synchronized reset asserted
      - 1
      - 1
+   * - channel reset copy (the core's readies fall)
+     - 1
+     -
    * - registers behind the synchronizer clear (in the core, the root gate
        enable register sets)
      - 1
@@ -317,7 +369,7 @@ that samples the reset asserted.
      - 1
      -
    * - total
-     - 6
+     - 7
      - 4
 
 Both resets are specified at 10 cycles of their clock (10 ns and 100 ns). For
@@ -469,20 +521,33 @@ Area and utilization
 
 Utilization counts standard cells (taps included, fill and decap excluded)
 plus macros over the core area, on the routed slice, as the sign-off figure
-does. A slice of 22,000 cells is about 2,700 um2 of standard cells once
-routed, and its macros are 4 x 1,556 + 702 = 6,927 um2. At 52% the core is
-(2,700 + 6,927) / 0.52 = 18,500 um2, about 136 x 136 um. The die is then
-about 4 x 136 + 3 x 12 + 18 = 598 um wide and 2 x 136 + 12 + 14 = 298 um
-high, with 12 um channels.
+does. The plan estimated 22,000 cells a slice. The first synthesis gave 9,015
+cells with one check array a lane and 13,334 with two (flops 1,580, 1,801 um2
+of standard cells), so the sizing parameter is set to two and the planned
+size of a slice is corrected to about 13,000 cells. No logic was added to
+reach the old estimate.
 
-The write queues add 5,136 scan flops to the south band beside what the
-earlier sizing held, about 1,900 um2 of flops at 0.36 um2 each. The south
-band will grow by a few microns, and the die with it to keep 2:1. All these
-sizes are redone from the first full pass and set at RTL freeze.
+The slice is sized from the synthesized netlist. Its 1,801 um2 of cells grow
+by about 115 um2 in the scan swap, 56 um2 of taps, about 110 um2 of placement
+repair and about 300 um2 of clock tree, hold buffers and routing repair, to
+about 2,380 um2. With the macros' 4 x 1,556 + 702 = 6,927 um2, a core of
+17,900 um2 gives 52%. We rounded it up to 498 rows of 2,490 sites, a core of
+134.46 um square (18,079 um2) and a die of 136.62 um square. The routed slice
+reads 50.7% (9,158 um2), which the floorplan check accepts within one point.
 
-The planned sizes are 22,000 cells a slice and about 16,000 at the top. The
-top's figure grows with the write queue and will be corrected from the first
-synthesis.
+The top is sized from its synthesis: 26,567 cells of its own (12,762 flops),
+5,780 um2 after the scan swap, of which 3,883 um2 sit in the south band with
+the write queues. Slice origins step by 0.432 um in x and 8.64 um in y, so
+the slices' tracks land on the top's. The column pitch is 148.608 um, which
+leaves vertical channels of 11.988 um, and the row pitch 146.88 um, which
+leaves a horizontal channel of 10.26 um. The south band needs 3,883 um2 at
+60% over about 614 um, 10.5 um, plus 10% growth, rounded to 16.2 um of rows
+by the 8.64 um grid, and the north band 6.48 um. The die is then 1.08 +
+16.2 + 136.62 + 10.26 + 136.62 + 6.48 + 1.08 = 308.34 um high and twice that,
+616.68 um, wide (190,148 um2).
+
+The planned sizes are therefore about 13,000 cells a slice and 26,500 at the
+top, about 131,000 in all, against the plan's 22,000, 16,000 and 192,000.
 
 IR drop
 ~~~~~~~
