@@ -109,7 +109,12 @@ Idle power
 ----------
 
 Both runs of the testbench (``+test=workload +seed=1`` and ``+test=idle
-+seed=2``) pass with the routed slice netlist in all eight slices. Each run is
++seed=2``) pass with the routed slice netlist in all eight slices. The design
+starts from a random state in two states, as in sign-off's power check. In
+four states the main testbench fails on the top's netlist from 286 ns with
+``unit_wr_ready`` unknown, for the reason given under the four-state run, so
+that mode could not give the top's activity. Four states gave the same
+slice figures to the last digit. Each run is
 then repeated to write the value changes of ``dut.u_slice_0`` over the window
 that the first run printed, and power is taken at the typical corner with the
 slice's parasitics. Every one of the 57,754 pins is annotated in both

@@ -83,7 +83,9 @@ utilization:
 	$(call check,$(CHECKS)/utilization.log,env CHECK_DEF=$(UTILIZATION_DEF) $(OPENROAD) -no_init -exit scripts/utilization.tcl)
 
 # idle power against the workload: both bench runs on the level's final netlist, each repeated to write
-# its activity window only, then power at the typical corner with the level's parasitics
+# its activity window only, then power at the typical corner with the level's parasitics. The design starts
+# from a random state in two states, as in sign-off's power check, because in four states the top's netlist
+# keeps unknowns from the register port's reset (runs/checks.rst).
 bench_json = python3 -c "import json; value = json.load(open('designs/$(1).json'))['bench']$(2); \
   print(' '.join(value) if isinstance(value, list) else value)"
 POWER := $(CHECKS)/power_$(CHECK_LEVEL)
@@ -100,13 +102,14 @@ idle-power: $(CELL_MODELS)
 	rm -f $(POWER)/*.vcd
 	for run in $(power_runs); do \
 	  name=$${run%%:*}; plusargs=$$(echo $${run#*:} | sed 's/+/ +/g'); \
-	  timeout $(CHECK_SECONDS) $(call simulate_gates,horsefly_ecc_tb,$(POWER),$(power_sources) $$plusargs +period_ns=1) \
+	  timeout $(CHECK_SECONDS) $(call simulate_random_start,horsefly_ecc_tb,horsefly_ecc,$(power_sources) \
+	    $$plusargs +period_ns=1) \
 	    > $(POWER)/$$name.log 2>&1 || true; \
 	  tail -1 $(POWER)/$$name.log | grep -q '^BENCH PASS' || { tail -5 $(POWER)/$$name.log; echo "$$name run failed"; exit 1; }; \
 	  from=$$(sed -n "s/^FIGURE $${name}_start_ns //p" $(POWER)/$$name.log); \
 	  to=$$(sed -n "s/^FIGURE $${name}_end_ns //p" $(POWER)/$$name.log); \
 	  test -n "$$from" -a -n "$$to" || { echo "$$name run gave no window"; exit 1; }; \
-	  timeout $(CHECK_SECONDS) $(call simulate_gates,horsefly_ecc_tb activity_window,$(POWER),$(power_sources) \
+	  timeout $(CHECK_SECONDS) $(call simulate_random_start,horsefly_ecc_tb activity_window,horsefly_ecc,$(power_sources) \
 	    scripts/activity_window.sv $$plusargs +period_ns=1 +activity_file=$(POWER)/$$name.vcd \
 	    +activity_from_ns=$$from +activity_to_ns=$$to,ACTIVITY_SCOPE=$(power_scope_$(CHECK_LEVEL))) \
 	    > $(POWER)/$${name}_activity.log 2>&1 || { tail -5 $(POWER)/$${name}_activity.log; exit 1; }; \
