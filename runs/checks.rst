@@ -26,11 +26,11 @@ the top as far as it was built then (synthesized and placed, not routed).
    * - ``four-state-rtl``
      - RTL of both levels
      - ``unknown_control_samples 0``
-     - fail, an assertion (below)
+     - fail on an assertion at first, pass after the fix (below)
    * - ``four-state-netlist``
      - top ``synth.v``, slice ``final.v``
-     - ``unknown_control_samples 65117``
-     - fail (below)
+     - ``unknown_control_samples 65117``, then 0
+     - fail at first, pass after the fix (below)
    * - ``slvt-share``
      - slice ``final.def``
      - ``slvt_pct 0.3``
@@ -95,8 +95,27 @@ between, the core side samples the register side's unknown request and
 reset-flag acknowledge. The same run with ``rst_core_n`` held past that point
 (110 cycles) passes on the netlists with every line through. Whether the
 window can take a request in silicon, or the unknown is pessimism of the
-gate models, is a question for the register port's design. The specification
-allows the resets to be released in any order at their minimum length.
+gate models, was a question for the register port's design. The
+specification allows the resets to be released in any order at their minimum
+length.
+
+Both were fixed in the RTL: the assertion is now disabled while ``reset_n``
+is not 1, and the core side takes no register request while ``rst_reg_n`` is
+asserted, watched through a synchronizer of its own (design review R17). The
+same runs were repeated on the new RTL and on the top synthesized from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``four-state-rtl``
+     - 0 unknown samples, 16 assertion failures, simulator exit 1
+     - 0 unknown samples, no assertion failure, 48 lines each way
+   * - ``four-state-netlist``
+     - 65,117 unknown samples, no ``reg_ack`` for the first request
+     - 0 unknown samples, 48 lines each way
 
 Utilization
 -----------
