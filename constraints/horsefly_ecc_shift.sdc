@@ -50,10 +50,22 @@ set_output_delay {*}$register_side -max 4000 [get_ports {reg_ack reg_rdata* reg_
 set_output_delay {*}$register_side -min 0 [get_ports {reg_ack reg_rdata* reg_error}]
 
 # east edge: scan
-set_input_delay {*}$core_side -max 3000 [get_ports scan_in*]
-set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_side -max 3000 [get_ports scan_out*]
-set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+# Chain 63 holds the register port's flops and shifts on clk_reg, so its two ports are timed against
+# clk_reg. Against clk_core its input met the clk_reg flops under the crossing's bound instead.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 63} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_side -max 3000 $core_scan_in
+set_input_delay {*}$core_side -min 0 $core_scan_in
+set_output_delay {*}$core_side -max 3000 $core_scan_out
+set_output_delay {*}$core_side -min 0 $core_scan_out
+set_input_delay {*}$register_side -max 3000 [get_ports {scan_in[63]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[63]}]
+set_output_delay {*}$register_side -max 3000 [get_ports {scan_out[63]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[63]}]
 
 # asynchronous resets
 # Each reset may change at any time and only enters its own synchronizer, so it is bounded to one period of its
