@@ -1,6 +1,6 @@
 # The three paths that cross the die in one cycle, worst per endpoint, summary into the log
 
-set report $build/cross_paths.rpt
+set report $build/${cross_stage}_cross_paths.rpt
 set paths [list \
   "DRAM-side read valid to the unit write ready" \
     [get_cells {u_channel_*.read_valid*}] [get_ports unit_wr_ready*] \

@@ -96,7 +96,10 @@ set_io_pin_constraint -region left:[expr {$channel_middle - 30}]-[expr {$channel
 # east edge: scan
 # scan_en reaches every flop of the die, so it enters level with the channel between the rows, where its
 # trunk runs.
+# The chains' ports stand level with that channel too: the fenced bands take no repeaters, so a chain
+# routed along them from the west column got one only every 148 um and missed its budget by 170 ps.
 set_io_pin_constraint -region right:[expr {$channel_middle - 1}]-[expr {$channel_middle + 1}] -pin_names scan_en
-set_io_pin_constraint -region right:* -pin_names [get_ports {scan_in* scan_out*}]
+set_io_pin_constraint -region right:[expr {$channel_middle - 50}]-[expr {$channel_middle + 50}] \
+  -pin_names [get_ports {scan_in* scan_out*}]
 
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2

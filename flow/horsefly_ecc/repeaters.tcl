@@ -1,0 +1,105 @@
+# Repeaters of wires that cross a slice go to the channel or band at the wire's own x
+# Repair puts a repeater halfway along its wire, over a slice, and the legalizer then takes it to the
+# nearest free row, which is the vertical channel beside the slice. Thousands of wires from the bands
+# to the far row of slices so turned into the channels and back, and their horizontal stubs overflowed
+# the crossings of the channels in global routing. A repeater, or a chain of them, whose wire ends all
+# lie within 30 um in x, away from its channel, moves to the middle of the nearest horizontal channel
+# or band at that x.
+proc repeater {inst} {
+  return [expr {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && ![string match clock_* [$inst getName]]}]
+}
+
+# x of the pins at the ends of the wire that a repeater drives or takes, through chains of repeaters;
+# empty for a clock net
+proc wire_ends {start} {
+  set seen [dict create $start 1]
+  set queue [list $start]
+  set xs {}
+  while {[llength $queue] && [dict size $seen] < 64} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        return {}
+      }
+      foreach other [$net getITerms] {
+        set next [$other getInst]
+        if {[dict exists $seen $next]} {
+          continue
+        }
+        if {[repeater $next]} {
+          dict set seen $next 1
+          lappend queue $next
+        } else {
+          lappend xs [lindex [$other getAvgXY] 1]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend xs [lindex [$bterm getFirstPinLocation] 1]
+      }
+    }
+  }
+  return $xs
+}
+
+proc move_repeaters {} {
+  set block [ord::get_db_block]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend slices [$inst getBBox]
+    }
+  }
+  set core [$block getCoreArea]
+  set rows {}
+  foreach box $slices {
+    dict set rows [$box yMin] [$box yMax]
+  }
+  set ys [lsort -integer [concat [$core yMin] [dict keys $rows] [dict values $rows] [$core yMax]]]
+  set lanes {}
+  foreach {low high} $ys {
+    lappend lanes [expr {($low + $high) / 2}]
+  }
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![repeater $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set beside 0
+    foreach slice $slices {
+      if {$y > [$slice yMin] && $y < [$slice yMax]} {
+        set beside 1
+      }
+    }
+    if {!$beside} {
+      continue
+    }
+    set xs [wire_ends $inst]
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    if {[lindex $xs end] - [lindex $xs 0] > [ord::microns_to_dbu 30]
+        || abs($middle - $x) < [ord::microns_to_dbu 15]} {
+      continue
+    }
+    set lane [lindex $lanes 0]
+    foreach candidate $lanes {
+      if {abs($candidate - $y) < abs($lane - $y)} {
+        set lane $candidate
+      }
+    }
+    $inst setLocation [expr {$middle - [[$inst getMaster] getWidth] / 2}] $lane
+    incr moved
+  }
+  puts "repeaters moved off the channel crossings: $moved"
+}

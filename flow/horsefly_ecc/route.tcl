@@ -1,0 +1,74 @@
+# Top routing on M2 to M7: global route, repair on its estimates, detailed route, fillers
+set corners {SS FF}
+source flow/corners.tcl
+set views build/ecc_slice/views
+read_lef $views/ecc_slice.lef
+read_liberty -corner SS $views/ecc_slice_ss.lib
+read_liberty -corner FF $views/ecc_slice_ff.lib
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+source flow/dont_use.tcl
+source flow/horsefly_ecc/report.tcl
+source flow/horsefly_ecc/repeaters.tcl
+
+# markers in a congestion or violation report
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return [regexp -all {violation type} $text]
+}
+
+# global route
+# The slices block M1 to M6 over their whole outline, so wires between the bands and the far row of
+# slices cross the near row on M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/congestion.rpt -verbose
+puts "global route: [count_markers $build/congestion.rpt] gcells over capacity"
+
+# repair on global routes
+# No repair_design here: on global routes it buffers every net that crosses a slice for sharper edges
+# against coupling, which no limit asks for. That took 10,600 buffers, 200 ps of setup and overflowed
+# the channels. Slew and load were repaired with the clock tree and are repaired again on extracted
+# wires.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 20 -skip_buffer_removal
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+set_dont_use $delay_cells
+move_repeaters
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+report_top_stage global_route $corners
+
+# detailed route
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+# repair on extracted wires
+unset_dont_use $delay_cells
+repair_routed_timing -setup_margin 20 -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set_dont_use $delay_cells
+detailed_route -check_only -output_drc $build/route_drc.rpt
+puts "routed: [count_markers $build/route_drc.rpt] router violations"
+
+# fillers
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+write_db $build/routed.odb
+write_def $build/routed.def
