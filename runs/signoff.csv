@@ -1,5 +1,7 @@
 name,figure,value
 ecc_slice,bench_bytes_per_cycle,121.54
+ecc_slice,bench_idle_end_ns,14925.2
+ecc_slice,bench_idle_start_ns,9925.25
 ecc_slice,bench_workload_end_ns,23556.2
 ecc_slice,bench_workload_start_ns,19556.2
 ecc_slice,cell_area_um2,2175.5
