@@ -68,8 +68,9 @@ set_output_delay {*}$register_side -max 3000 [get_ports {scan_out[63]}]
 set_output_delay {*}$register_side -min 0 [get_ports {scan_out[63]}]
 
 # asynchronous resets
-# Each reset may change at any time and only enters its own synchronizer, so it is bounded to one period of its
-# domain instead of a port budget, and its hold check is dropped.
+# Each reset may change at any time and enters only synchronizers, so it is bounded to one period of its domain
+# instead of a port budget, and its hold check is dropped. rst_reg_n also has a synchronizer on clk_core, through
+# which the core side sees the register side in reset; the clk_reg period bounds that branch too.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n]
