@@ -44,7 +44,7 @@ reason = "the core reset enters only its two-stage synchronizer u_core_reset_syn
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
-reason = "the register-port reset enters only its two-stage synchronizer u_reg_reset_sync on clk_reg, and every flop behind it uses the synchronized reset"
+reason = "the register-port reset enters its two-stage synchronizer u_reg_reset_sync on clk_reg, behind which every flop uses the synchronized reset, and a second one, u_config.u_register_reset_sync on clk_core, through which the core side sees the register side in reset"
 
 [[crossing]]
 scheme = "synchroniser"
