@@ -20,6 +20,7 @@ module horsefly_ecc_tb;
   localparam int READ_CODEWORD = 0;
   localparam int READ_RAW = 1;
   localparam int READ_LOOPBACK = 2;
+  localparam int READ_SPARSE = 3;
 
   // Edges after rst_core_n rises within which the readies must rise again
   localparam int RELEASE_EDGES = 9;
@@ -81,6 +82,7 @@ module horsefly_ecc_tb;
   real watchdog_us = 60.0;
   bit [63:0] prng;
   longint edge_count;
+  realtime core_edge_time;
 
   function void fail(string message);
     failures++;
@@ -345,6 +347,7 @@ module horsefly_ecc_tb;
     forever begin
       @(posedge clk_core);
       edge_count++;
+      core_edge_time = $realtime;
       #(core_period * 0.25);
       drive_core_inputs();
       #(core_period * 0.5);
@@ -431,10 +434,12 @@ module horsefly_ecc_tb;
   endfunction
 
   function string first_difference(bit [319:0] seen, bit [319:0] expected, int words, int width);
+    bit [79:0] mask;
+    mask = (80'h1 << width) - 1;
     for (int c = 0; c < words; c++)
-      if (seen[width * c +: 80] != expected[width * c +: 80])
-        return $sformatf("codeword %0d expected %h seen %h", c, expected[width * c +: 80] & ((80'h1 << width) - 1),
-                         seen[width * c +: 80] & ((80'h1 << width) - 1));
+      if ((seen[width * c +: 80] & mask) != (expected[width * c +: 80] & mask))
+        return $sformatf("codeword %0d expected %h seen %h", c, expected[width * c +: 80] & mask,
+                         seen[width * c +: 80] & mask);
     return "";
   endfunction
 
@@ -779,6 +784,7 @@ module horsefly_ecc_tb;
     bit [7:0] region;
     bit [255:0] data;
     int symbols;
+    int position;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       // unit write
       if (!plan_wr_valid[ch] || accepted_wr[ch]) begin
@@ -820,6 +826,12 @@ module horsefly_ecc_tb;
             plan_rd_region[ch] = region;
             if (read_mode == READ_RAW) begin
               plan_rd_data[ch] = random320();
+            end else if (read_mode == READ_SPARSE) begin
+              plan_rd_data[ch] = '0;
+              for (int c = 0; c < 4; c++) begin
+                position = 80 * c + 8 * below(10);
+                plan_rd_data[ch][position +: 8] = 8'h01 + below(255);
+              end
             end else begin
               data = random256();
               plan_rd_data[ch] = model.write_line(region, data, 1'b0);
@@ -1619,6 +1631,7 @@ module horsefly_ecc_tb;
   task automatic test_bad_tables();
     perm_t perm;
     bit [7:0] region;
+    bit [7:0] one_symbol [$];
     watchdog_us = 60.0;
     power_up(20);
     setup_tables(1, 3, 10, 1'b1);
@@ -1628,15 +1641,30 @@ module horsefly_ecc_tb;
     region = fresh_region();
     load_region(region, make_entry(perm, variants[1]));
     pool.push_back(region);
-    for (int k = 0; k < 10; k++) perm[k] = 4'd9;
-    region = fresh_region();
-    load_region(region, make_entry(perm, variants[2]));
-    pool.push_back(region);
+    for (int s = 0; s < 10; s++) begin
+      for (int k = 0; k < 10; k++) perm[k] = s;
+      region = fresh_region();
+      load_region(region, make_entry(perm, variants[1 + s % 3]));
+      pool.push_back(region);
+      one_symbol.push_back(region);
+    end
 
     read_mode = READ_RAW;
     ready_run = 4;
     set_traffic(60, 50, 85, 85);
     cycles(1500);
+    drain();
+    check_error_registers();
+
+    // One device of each codeword carries data, on the regions where every
+    // device names one symbol. A bit of an earlier device must survive the
+    // OR with later devices that are zero, which random data seldom tests.
+    note("one device a codeword on one-symbol regions");
+    pool = one_symbol;
+    read_mode = READ_SPARSE;
+    ready_run = 1;
+    set_traffic(0, 100, 100, 100);
+    cycles(600);
     drain();
     check_error_registers();
   endtask
@@ -1670,6 +1698,97 @@ module horsefly_ecc_tb;
                      ch, rdata, lines_poisoned - poisoned_after, lines_poisoned - poisoned_before));
     model.err_count[ch] = rdata;
     read_register_check(8'(ADDR_ERR_REGION + 4 * ch));
+  endtask
+
+  // A clear and a poisoned line in the same cycle: the line counts once and
+  // its region stays. The register port cannot place the clear on a chosen
+  // clk_core edge, so each attempt stops the poisoned read returns at the
+  // edge where it expects the clear, and the count that remains tells where
+  // the clear really fell. The expected edge counts from the second clk_reg
+  // edge after reg_req rises, which keeps the drifting phase of clk_reg out
+  // of the estimate.
+  task automatic clear_meets_poison(int ch);
+    bit [7:0] region;
+    bit [319:0] line;
+    bit [31:0] count;
+    bit [31:0] rdata;
+    bit error;
+    bit done;
+    bit excused;
+    longint rise_edge;
+    longint last_offer;
+    longint clear_edge;
+    int forward_edges;
+    int position;
+    int offset;
+    int offered;
+    int attempts;
+    bit met;
+
+    do region = 8'(2 * below(128) + 1); while (region_taken[region]);
+    region_taken[region] = 1'b1;
+    load_region(region, make_entry(random_perm(), variants[0]));
+    drain();
+
+    // the first attempt runs well past the clear to find it
+    offset = 40;
+    met = 1'b0;
+    attempts = 0;
+    while (attempts < 12 && !met) begin
+      attempts++;
+      rise_edge = -1;
+      forward_edges = 0;
+      offered = 0;
+      fork
+        reg_access(1'b1, 8'(ADDR_ERR_COUNT + 4 * ch), random32(), rdata, error, done, excused);
+        begin
+          @(posedge reg_req);
+          forward_edges = int'($floor((1.75 * reg_period + ($realtime - core_edge_time)) / core_period));
+          rise_edge = edge_count;
+        end
+        begin
+          do begin
+            @(core_planned);
+            if (!plan_rd_valid[ch]) begin
+              line = model.write_line(region, random256(), 1'b0);
+              position = 80 * below(4) + 8 * below(10);
+              line[position +: 8] ^= 8'h01 + below(255);
+              plan_rd_valid[ch] = 1'b1;
+              plan_rd_region[ch] = region;
+              plan_rd_data[ch] = line;
+              plan_rd_errors[ch] = 1;
+              plan_rd_version[ch] = model.version;
+              offered++;
+            end
+            last_offer = plan_edge;
+          end while (rise_edge < 0 || plan_edge + 6 < rise_edge + forward_edges + offset);
+        end
+      join
+      if (!done || error) fail($sformatf("ch%0d ERR_COUNT clear: done %0d reg_error %0d", ch, done, error));
+      cycles(12);
+      if (last_accept_rd[ch] != last_offer)
+        fail($sformatf("ch%0d last poisoned read accepted at edge %0d, offered for %0d", ch, last_accept_rd[ch],
+                       last_offer));
+
+      // count and region left by the lines at and after the clear
+      reg_access(1'b0, 8'(ADDR_ERR_COUNT + 4 * ch), random32(), count, error, done, excused);
+      if (error || count > offered) begin
+        fail($sformatf("ch%0d ERR_COUNT after a clear is %0d with %0d poisoned lines offered", ch, count, offered));
+        break;
+      end
+      model.err_count[ch] = count;
+      model.err_region[ch] = count > 0 ? region : 8'd0;
+      read_register_check(8'(ADDR_ERR_REGION + 4 * ch));
+      met = count == 1;
+      if (count == 0) begin
+        offset++;
+      end else begin
+        clear_edge = last_offer + 6 - count + 1;
+        offset = int'(clear_edge - rise_edge) - forward_edges;
+      end
+    end
+    if (met) note($sformatf("ch%0d clear met the last poisoned line at attempt %0d", ch, attempts));
+    else fail($sformatf("ch%0d no clear of ERR_COUNT met the last poisoned line in 12 attempts", ch));
   endtask
 
   task automatic test_errors();
@@ -1709,17 +1828,36 @@ module horsefly_ecc_tb;
     note("ERR_COUNT clear under poisoned traffic");
     for (int ch = 0; ch < CHANNELS; ch++) clear_during_poison(ch);
     check_error_registers();
+
+    note("ERR_COUNT clear in the cycle of the last poisoned line");
+    set_traffic(0, 0, 100, 100);
+    for (int ch = 0; ch < CHANNELS; ch++) clear_meets_poison(ch);
+    check_error_registers();
   endtask
 
   task automatic test_registers();
     bit [7:0] region;
     bit [63:0] map_entry;
+    bit [5:0] variant;
+    bit [255:0] staged;
+    bit [31:0] rdata;
+    bit error;
+    bit done;
+    bit excused;
     watchdog_us = 150.0;
     power_up(20);
 
     // every address read
     note("register map reads");
     for (int a = 0; a < 256; a++) read_register_check(a);
+
+    // a read of COMMIT ignores reg_wdata, whichever target it would name
+    for (int target = 0; target < 8; target++) begin
+      reg_access(1'b0, ADDR_COMMIT, {21'(random64()), 3'(target), 8'(random64())}, rdata, error, done, excused);
+      if (!done || error || rdata !== 32'h0)
+        fail($sformatf("read of COMMIT with target %0d in reg_wdata: done %0d reg_error %0d data %h", target, done,
+                       error, rdata));
+    end
 
     // CONTROL holds bits 7:0
     write_register(ADDR_CONTROL, 32'hFFFF_FFFF);
@@ -1729,11 +1867,16 @@ module horsefly_ecc_tb;
     write_register(ADDR_CONTROL, 32'h1234_56A5);
     read_register_check(ADDR_CONTROL);
 
-    // writes that must fail change nothing, the staging register included
+    // Writes that must fail, and reads, change nothing, the staging register
+    // included. Every slice clock is forced on, so that a staging word that
+    // loads without its write would take the data of these requests.
     note("writes to reserved and read-only addresses");
     setup_tables(2, 0, 4, 1'b0);
-    map_entry = make_entry(random_perm(), variants[1]);
-    stage({192'h0, map_entry}, 2);
+    variant = fresh_variant();
+    map_entry = make_entry(random_perm(), variant);
+    staged = {random64(), random64(), random64(), map_entry};
+    stage(staged, 8);
+    write_register(ADDR_CONTROL, 32'hFF);
     for (int a = 0; a < 256; a++)
       if (!access_allowed(1'b1, a)) write_register(a, random32());
     read_register_check(ADDR_CONTROL);
@@ -1741,12 +1884,14 @@ module horsefly_ecc_tb;
     for (int w = 0; w < 8; w++) read_register_check(8'(ADDR_STAGE + w));
     read_register_check(ADDR_COMMIT);
 
-    // commit from the staging left before those writes, then traffic on it,
-    // with every slice clock forced on
+    // Commit from the staging left before those requests, as matrix word 0
+    // of a new variant and as the region entry, then traffic on it. The
+    // other three words are staged afresh.
+    commit_required(1'b0, 2'd0, variant, staged);
     region = fresh_region();
     load_region(region, map_entry);
+    for (int m = 1; m < 4; m++) commit_required(1'b0, 2'(m), variant, random256());
     pool.push_back(region);
-    write_register(ADDR_CONTROL, 32'hFF);
     error_percent = 20;
     set_traffic(50, 50, 100, 100);
     cycles(300);
