@@ -58,6 +58,7 @@ module ecc_channel (
 
   logic         reset_n;
   logic         hold;
+  logic         hold_next;
   logic         advance;
 
   logic         write_accept;
@@ -108,10 +109,16 @@ module ecc_channel (
   assign advance = !hold;
 
   // ready outputs
-  // Both readies are a few gates from registers. The synchronized reset takes
-  // them low in its first cycle, before the registers behind them clear.
+  // The channel's reset copy takes both readies low in its first cycle,
+  // before the registers behind them clear. unit_wr_ready is a few gates from
+  // registers. dram_rd_ready is a register of its own, loaded with the next
+  // reset copy and stall, because the stall register sits by the unit read
+  // output at the other edge of the die.
   assign unit_wr_ready = reset_n && !hold && !read_valid && credit_open && !commit_pending;
-  assign dram_rd_ready = reset_n && !hold;
+
+  always_ff @(posedge clk) begin
+    dram_rd_ready <= rst_n && !(reset_n && hold_next);
+  end
 
   // unit write input register
   assign write_accept = unit_wr_valid && unit_wr_ready;
@@ -292,7 +299,8 @@ module ecc_channel (
     .unit_rd_ready  (unit_rd_ready),
     .unit_rd_poison (unit_rd_poison),
     .unit_rd_data   (unit_rd_data),
-    .hold           (hold)
+    .hold           (hold),
+    .hold_next      (hold_next)
   );
 
   // DRAM write queue

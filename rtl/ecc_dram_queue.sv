@@ -21,9 +21,11 @@ module ecc_dram_queue (
 
   logic         ring_empty;
   logic         head_load;
+  logic         head_active;
   logic         head_clk;
   logic         ring_read;
   logic         ring_write;
+  logic         ring_store;
   logic [2:0]   ring_count;
   logic [2:0]   count_when_taken;
   logic [2:0]   count_when_waiting;
@@ -53,15 +55,22 @@ module ecc_dram_queue (
                             - 3'(!dram_wr_valid && !ring_empty);
 
   // head, the output register
+  // The clock gates take enables made from registers alone. A gate is
+  // clocked well ahead of its registers, so dram_wr_ready could not reach its
+  // enable in time, and it selects the head's load at the registers instead.
+  assign head_active = !ring_empty || push;
+
   ecc_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_active),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    dram_wr_data <= ring_empty ? push_data : ring_head;
+    if (head_load) begin
+      dram_wr_data <= ring_empty ? push_data : ring_head;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -75,13 +84,19 @@ module ecc_dram_queue (
   end
 
   // ring
+  // A pushed line is written into the ring whenever the head is busy, before
+  // dram_wr_ready is known. If the head is taken in the same cycle and the
+  // ring is empty, the line goes to the head too, and the write pointer does
+  // not move, so the ring entry is simply written again later.
+  assign ring_store = push && (dram_wr_valid || !ring_empty);
+
   for (genvar e = 0; e < RING_DEPTH; e++) begin : g_entry
     logic         entry_clk;
     logic [319:0] entry;
 
     ecc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (ring_write && write_pointer[e]),
+      .enable      (ring_store && write_pointer[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

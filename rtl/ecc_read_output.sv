@@ -16,7 +16,8 @@ module ecc_read_output (
   output logic         unit_rd_poison,
   output logic [255:0] unit_rd_data,
 
-  output logic         hold
+  output logic         hold,
+  output logic         hold_next
 );
 
   logic         pop;
@@ -70,13 +71,13 @@ module ecc_read_output (
     skid_data <= line_data;
   end
 
+  assign hold_next = skid_load || (hold && !pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b0;
-    end else if (skid_load) begin
-      hold <= 1'b1;
-    end else if (pop) begin
-      hold <= 1'b0;
+    end else begin
+      hold <= hold_next;
     end
   end
 

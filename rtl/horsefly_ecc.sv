@@ -42,6 +42,8 @@ module horsefly_ecc (
   output logic          reg_error
 );
 
+  logic [31:0]   slice_scan_in;
+  logic [31:0]   slice_scan_out;
   logic          core_reset_n;
   logic          reg_reset_n;
 
@@ -387,8 +389,8 @@ module horsefly_ecc (
     .clk_core           (slice_clk[0]),
     .rst_core_n         (core_reset_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[3:0]),
-    .scan_out           (scan_out[3:0]),
+    .scan_in            (slice_scan_in[3:0]),
+    .scan_out           (slice_scan_out[3:0]),
     .hold               (channel_hold[0]),
     .cfg_stage_valid    (channel_stage_valid[0]),
     .cfg_stage_index    (stage_index),
@@ -414,8 +416,8 @@ module horsefly_ecc (
     .clk_core           (slice_clk[1]),
     .rst_core_n         (core_reset_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[7:4]),
-    .scan_out           (scan_out[7:4]),
+    .scan_in            (slice_scan_in[7:4]),
+    .scan_out           (slice_scan_out[7:4]),
     .hold               (channel_hold[0]),
     .cfg_stage_valid    (channel_stage_valid[0]),
     .cfg_stage_index    (stage_index),
@@ -441,8 +443,8 @@ module horsefly_ecc (
     .clk_core           (slice_clk[2]),
     .rst_core_n         (core_reset_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[11:8]),
-    .scan_out           (scan_out[11:8]),
+    .scan_in            (slice_scan_in[11:8]),
+    .scan_out           (slice_scan_out[11:8]),
     .hold               (channel_hold[1]),
     .cfg_stage_valid    (channel_stage_valid[1]),
     .cfg_stage_index    (stage_index),
@@ -468,8 +470,8 @@ module horsefly_ecc (
     .clk_core           (slice_clk[3]),
     .rst_core_n         (core_reset_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[15:12]),
-    .scan_out           (scan_out[15:12]),
+    .scan_in            (slice_scan_in[15:12]),
+    .scan_out           (slice_scan_out[15:12]),
     .hold               (channel_hold[1]),
     .cfg_stage_valid    (channel_stage_valid[1]),
     .cfg_stage_index    (stage_index),
@@ -495,8 +497,8 @@ module horsefly_ecc (
     .clk_core           (slice_clk[4]),
     .rst_core_n         (core_reset_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[19:16]),
-    .scan_out           (scan_out[19:16]),
+    .scan_in            (slice_scan_in[19:16]),
+    .scan_out           (slice_scan_out[19:16]),
     .hold               (channel_hold[2]),
     .cfg_stage_valid    (channel_stage_valid[2]),
     .cfg_stage_index    (stage_index),
@@ -522,8 +524,8 @@ module horsefly_ecc (
     .clk_core           (slice_clk[5]),
     .rst_core_n         (core_reset_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[23:20]),
-    .scan_out           (scan_out[23:20]),
+    .scan_in            (slice_scan_in[23:20]),
+    .scan_out           (slice_scan_out[23:20]),
     .hold               (channel_hold[2]),
     .cfg_stage_valid    (channel_stage_valid[2]),
     .cfg_stage_index    (stage_index),
@@ -549,8 +551,8 @@ module horsefly_ecc (
     .clk_core           (slice_clk[6]),
     .rst_core_n         (core_reset_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[27:24]),
-    .scan_out           (scan_out[27:24]),
+    .scan_in            (slice_scan_in[27:24]),
+    .scan_out           (slice_scan_out[27:24]),
     .hold               (channel_hold[3]),
     .cfg_stage_valid    (channel_stage_valid[3]),
     .cfg_stage_index    (stage_index),
@@ -576,8 +578,8 @@ module horsefly_ecc (
     .clk_core           (slice_clk[7]),
     .rst_core_n         (core_reset_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[31:28]),
-    .scan_out           (scan_out[31:28]),
+    .scan_in            (slice_scan_in[31:28]),
+    .scan_out           (slice_scan_out[31:28]),
     .hold               (channel_hold[3]),
     .cfg_stage_valid    (channel_stage_valid[3]),
     .cfg_stage_index    (stage_index),
@@ -598,6 +600,13 @@ module horsefly_ecc (
     .dram_wr_valid      (slice_dram_wr_valid[7]),
     .dram_wr_data       (slice_dram_wr_data[1279:1120])
   );
+
+  // slice chains
+  // The slices' chains run across the die to the east-edge scan pins. Gating
+  // them with scan_en leaves no functional-mode path on those long wires,
+  // which carry nothing in that mode, and keeps the scan outputs still.
+  assign slice_scan_in = scan_in[31:0] & {32{scan_en}};
+  assign scan_out[31:0] = slice_scan_out & {32{scan_en}};
 
   // The top's own chains are stitched after placement.
   assign scan_out[63:32] = '0;
