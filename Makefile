@@ -34,7 +34,7 @@ KLAYOUT ?= klayout
 LAYOUT_CPUS ?= 0-7
 PINNED := taskset -c $(LAYOUT_CPUS)
 
-.PHONY: ci-function ci-early
+.PHONY: ci-function ci-early signoff
 .PHONY: all synth floorplan place cts route final views picture check-floorplan equivalence flow-checks slice-place \
   signoff-slice ci ci-slice clean FORCE
 all: place
@@ -202,3 +202,14 @@ clean:
 
 # top level
 include flow/horsefly_ecc.mk
+
+# the project's own checks beside sign-off
+include scripts/checks.mk
+
+# Whole sign-off from a clean checkout: both levels to GDS and hand-off views, the sign-off command at
+# each level, then the project's own checks. The top's run needs the slice's run to have passed.
+signoff:
+	$(MAKE) LEVEL=ecc_slice final views
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) checks
