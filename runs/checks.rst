@@ -6,7 +6,7 @@ two levels flat, or measure the idle power ratio, the SLVT share and the
 slice utilization. The project's own checks in ``scripts/checks.mk`` do, and
 each prints ``FIGURE`` lines and fails on a miss or on an input it cannot
 read. These are their first runs, on the slice's first routed layout and on
-the top as far as it was built then (synthesized and placed, not routed).
+the first routed top built on it.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,30 @@ the top as far as it was built then (synthesized and placed, not routed).
      - slice ``final.v`` and ``final.spef``, instance ``u_slice_0``
      - ``idle_power_pct 0.8``
      - pass
+   * - ``scan-shift``
+     - top ``final.v`` with slice ``final.v``
+     - ``scan_chain_failures 0``
+     - pass
+   * - ``four-state-netlist``
+     - top ``final.v`` with slice ``final.v``
+     - ``unknown_control_samples 0``
+     - pass
+   * - ``slvt-share``
+     - top ``final.def``
+     - ``slvt_pct 2.7``
+     - pass
+   * - ``idle-power``
+     - top and slice ``final.v`` and ``final.spef``, the whole block
+     - ``idle_power_pct 5.2``
+     - pass
+   * - ``flat-timing``
+     - top and slice ``final.v``, the top's SPEF and each slice's with ``-path``
+     - ``flat_setup_slack_func_ss_ps -159.6``
+     - fail, the other eleven slack and clock figures pass
+   * - ``clock-skew``
+     - the same, functional mode
+     - ``clk_core_skew_ss_ps 128.5``, ``clk_core_skew_ff_ps 94.7``
+     - fail at SS, pass at FF
 
 Scan shift
 ----------
@@ -63,9 +87,11 @@ inverted::
    chain 3: 395 flops, 46 inverters, inverted, last write_data_0[1]$_DFF_P_
    FIGURE scan_chain_failures 0 limit 0 PASS
 
-The top has no netlist with stitched chains yet. On its synthesized netlist
-with the routed slices the 32 slice chains shift through the root clock
-gates, and chains 32 to 63 have no flops, as expected before stitching.
+On the routed top all 64 chains shift, 25,408 flops in all. Chains 0 to 31
+are the slices' and pass through the root clock gates. The top's own chains
+32 to 61 hold 410 flops each, chain 62 holds 382 and the ``clk_reg`` chain 63
+holds 86. With an even count and no inverters each of them comes out true.
+No chain ends on a synchronizer's first stage.
 
 Four-state power-up
 -------------------
@@ -158,16 +184,95 @@ windows.
 The slice's clock is stopped at its root gate for the whole idle window, so
 the slice contributes only leakage and the clock pins up to its gates. The
 figure that matters is the top's, where the trunk, the valid registers and
-the channel controllers keep running.
+the channel controllers keep running. For the top the same runs give the
+activity of the whole block (677,147 pins, all annotated), and power is taken
+with the top's SPEF and each slice's on its instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - standard cells (mW)
+     - of which clock (mW)
+     - macros (mW)
+   * - workload
+     - 79.562
+     - 12.06
+     - 112.809
+   * - idle
+     - 4.106
+     - 3.77
+     - 5.156
+
+Idle power is 5.2% of the workload's, and nine tenths of it is the clock
+trunk and the top's leaves that stay clocked. The workload window's value
+changes of the whole block take 5.1 GB, and the run takes 26 minutes, most of
+it in reading them.
 
 Flat timing and skew
 --------------------
 
-The script ran on the synthesized top with the eight routed slices and their
-parasitics, to try it: 80 seconds a session in sta at about 176,000 cells,
-25,360 ``clk_core`` sinks found, and no register left without a clock in
-either mode. Its figures mean nothing before the top has a clock tree and
-parasitics, so they are not given here.
+Both netlists are linked flat in sta, with the top's SPEF and the slice's SPEF
+read onto each of the eight instances, one session for each corner and mode
+(about 90 seconds each). Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - SS
+     - -159.6
+     - 41.5
+   * - func
+     - FF
+     - 120.7
+     - 12.9
+   * - shift
+     - SS
+     - 5,564.3
+     - 44.7
+   * - shift
+     - FF
+     - 5,782.4
+     - 14.9
+
+Every register is reached by a clock in every session. At SS in the
+functional mode 1,447 endpoints fail setup at the top and 3 inside the
+slices. The worst is the top's own path from ``dram_wr_ready[1]`` to the
+enable of the DRAM write queue's head clock gate, which the top's own report
+also shows (-128.0 ps against the slice's timing model, -159.6 ps flat). The
+three in the slices are the scan inputs of ``u_slice_0`` (-49.3, -16.3 and
+-7.5 ps), whose paths start at the top's ``scan_in`` ports on the east edge
+with 300 ps of input delay and cross the die to the slice's west pins. Only
+the flat analysis sees them, because each level times its own part of the
+path against its own budget.
+
+The skew is the spread of the late rising arrival over all 25,362 ``clk_core``
+sinks: 12,682 top flops, 12,640 slice flops and 40 SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - SS (ps)
+     - FF (ps)
+   * - top flops
+     - 674.3 to 802.8
+     - 380.4 to 475.0
+   * - slice flops and SRAMs, all eight
+     - 729.4 to 782.3
+     - 404.2 to 441.1
+   * - all, the figure
+     - 128.5
+     - 94.7
+
+The slices and their SRAMs sit within 53 ps of each other at SS, so the miss
+is in the spread of the top's own leaves, from the DRAM-side registers of
+channel 3 (earliest) to the unit read output of channel 0 (latest).
 
 Bad inputs
 ----------
@@ -203,13 +308,13 @@ Each check was seen to fail on an input made bad on purpose, from copies in
      - the workload window's activity given as the idle window's
      - ``idle_power_pct 100.0``, fail
    * - ``flat-timing``
-     - the top's ``final.v``, which does not exist yet
+     - the top's ``final.v`` before it was written
      - ``missing input`` in all four sessions
 
-Not run yet
+Not checked
 -----------
 
-The scan shift of the top, the four-state run on the routed top, the SLVT
-share and idle power of the top, and the flat timing and skew of both levels
-wait for ``build/horsefly_ecc/final.v``, ``final.def`` and ``final.spef``,
-and fail with ``missing input`` until then.
+Every check has run on the routed levels. The activity comes from one seed of
+each run, and the SRAMs' timing and power rest on their typical-only views, so
+the skew and slack at the SRAM pins and the macro power are estimates. The
+setup miss at SS and the top's skew are for the top's layout.

@@ -119,6 +119,7 @@ idle-power: $(CELL_MODELS)
 	  POWER_SCOPE=$(subst .,/,$(power_scope_$(CHECK_LEVEL))) POWER_NETLISTS="$(CHECK_NETLISTS)" \
 	  POWER_SPEF=$(POWER_SPEF) POWER_INSTANCE_SPEFS="$(slice_spefs_$(CHECK_LEVEL))" \
 	  POWER_SDC=constraints/$(CHECK_LEVEL)_func.sdc $(STA) -no_init -no_splash -threads 4 -exit scripts/idle_power.tcl)
+	rm -f $(POWER)/*.vcd
 
 # flat timing of both levels, each corner and mode in a session of its own; the functional sessions also
 # give the clk_core skew over every sink of both levels

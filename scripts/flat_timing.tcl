@@ -62,8 +62,30 @@ foreach {side kind} {max setup min hold} {
   set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
   incr failures [expr {$verdict ne "PASS"}]
   puts [format "FIGURE flat_%s_slack_%s_ps %.1f limit 0 %s" $kind $name $slack $verdict]
-  report_checks -path_delay $side -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  report_checks -path_delay $side -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
     > $report_dir/${kind}_$name.rpt
+
+  # failing endpoints by level, and the worst inside the slices
+  set top_count 0
+  set slice_ends {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set end_slack [sta::time_sta_ui [$path_end slack]]
+    if {$end_slack >= 0} {
+      continue
+    }
+    set endpoint [get_full_name [$path_end pin]]
+    if {[string match u_slice_* $endpoint]} {
+      lappend slice_ends [list $end_slack $endpoint]
+    } else {
+      incr top_count
+    }
+  }
+  puts "$kind endpoints failing: $top_count at the top, [llength $slice_ends] in the slices"
+  foreach entry [lrange [lsort -real -index 0 $slice_ends] 0 4] {
+    puts [format "  %8.1f ps %s" {*}$entry]
+    report_checks -path_delay $side -to [get_pins [lindex $entry 1]] -format full -digits 1 \
+      >> $report_dir/${kind}_$name.rpt
+  }
 }
 
 # Every register must be reached by a clock, or the slack above would leave it out.
@@ -80,6 +102,7 @@ puts [format "FIGURE flat_unclocked_registers_%s %d limit 0 %s" $name $unclocked
 # SRAMs' clock pins, in the functional mode, where the clock gates follow their enables.
 if {$mode eq "func"} {
   set sinks {}
+  set macro_pins {}
   foreach pin [all_registers -clock clk_core -clock_pins] {
     dict set sinks [get_full_name $pin] $pin
   }
@@ -87,6 +110,7 @@ if {$mode eq "func"} {
     foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
       if {[get_property $pin is_clock]} {
         dict set sinks [get_full_name $pin] $pin
+        dict set macro_pins [get_full_name $pin] 1
       }
     }
   }
@@ -119,6 +143,28 @@ if {$mode eq "func"} {
       puts $file [format "%8.1f %s" {*}$entry]
     }
     close $file
+
+    # spread by group: the top's own sinks, each slice's flops and each slice's SRAMs
+    set groups {}
+    foreach entry $arrivals {
+      lassign $entry arrival pin_name
+      set group [lindex [split $pin_name /] 0]
+      if {![string match u_slice_* $group]} {
+        set group top
+      }
+      if {[dict exists $macro_pins $pin_name]} {
+        append group " SRAMs"
+      }
+      if {![dict exists $groups $group]} {
+        dict set groups $group [list $arrival $arrival 0]
+      }
+      lassign [dict get $groups $group] low high count
+      dict set groups $group [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
+    }
+    foreach group [lsort [dict keys $groups]] {
+      lassign [dict get $groups $group] low high count
+      puts [format "  %-16s %6d sinks %7.1f to %7.1f ps" $group $count $low $high]
+    }
   }
 }
 
