@@ -124,6 +124,6 @@ top-final: $(TOP_BUILD)/final.gds runs/$(TOP)_routed.png
 # Sign-off of the routed top, one whole run on the machine at a time. The slice's own whole run must
 # have passed on the same GDS for the check of the levels.
 signoff-top: top-final
-	@if pgrep -f "signoff run" > /dev/null; then echo "another sign-off run is going on; wait for it"; exit 1; fi
+	@if pgrep -f "signoff[ ]run" > /dev/null; then echo "another sign-off run is going on; wait for it"; exit 1; fi
 	rm -rf build/signoff/$(TOP)
 	signoff run signoff/$(TOP).toml

@@ -123,6 +123,7 @@ report_tns -max -digits 1
 # Setup repair keeps the buffers of repair_design: taken out, they left the slices' outputs, which
 # are bare flops, above the slew limit.
 repair_timing -setup -skip_buffer_removal
+buffer_bare_ports
 move_repeaters
 detailed_placement
 check_placement

@@ -103,3 +103,46 @@ proc move_repeaters {} {
   }
   puts "repeaters moved off the channel crossings: $moved"
 }
+
+# Every switching port but the clocks keeps a buffer of its own. Repair can rebuild a cone onto a port net and drop
+# the buffer that stood there, as it did on dram_rd_valid[1], so a bare port gets a new one at its pin.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0
+        || ([llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
+      continue
+    }
+    incr added
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [odb::dbInst_create $block $master port_buffer_$added]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block port_buffer_${added}_net]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+  }
+  puts "bare ports buffered: $added"
+}

@@ -46,6 +46,7 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use $delay_cells
+buffer_bare_ports
 move_repeaters
 detailed_placement
 global_route -end_incremental
