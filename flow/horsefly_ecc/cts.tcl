@@ -42,6 +42,7 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 
 # repair
+hold_registers FIRM
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20 -skip_buffer_removal
@@ -57,6 +58,7 @@ set_dont_use $delay_cells
 
 move_repeaters
 detailed_placement
+hold_registers PLACED
 check_placement
 
 # reports

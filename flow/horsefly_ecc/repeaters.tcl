@@ -146,3 +146,17 @@ proc buffer_bare_ports {} {
   }
   puts "bare ports buffered: $added"
 }
+
+# Registers stand still behind the clock tree (FIRM), or are free again (PLACED). Repair that moved a
+# register took it away from its leaf: the poison register of channel 0 then saw the clock 78 ps after
+# the mean, over the port registers' 50 ps.
+proc hold_registers {status} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus $status
+      incr count
+    }
+  }
+  return $count
+}

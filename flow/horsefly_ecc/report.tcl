@@ -24,9 +24,10 @@ proc report_clock_balance {corners} {
       lappend gates [clock_arrival_at $pin $corner clk_core]
     }
     set gates [lsort -real $gates]
-    puts [format "clock %s: top registers at %.1f ps (clk_reg %.1f), root gates %.1f to %.1f ps, slice pins %.1f to %.1f ps" \
-      $corner [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_reg $corner] \
-      [lindex $gates 0] [lindex $gates end] [lindex $pins 0] [lindex $pins end]]
+    set registers [lsort -real [dict values [dict get [::clock_arrival::sinks clk_core] $corner]]]
+    puts [format "clock %s: top registers at %.1f ps (%.1f to %.1f, clk_reg %.1f), root gates %.1f to %.1f ps, slice pins %.1f to %.1f ps" \
+      $corner [mean_clock_arrival clk_core $corner] [lindex $registers 0] [lindex $registers end] \
+      [mean_clock_arrival clk_reg $corner] [lindex $gates 0] [lindex $gates end] [lindex $pins 0] [lindex $pins end]]
   }
   puts "skew of the top's registers"
   report_clock_skew -digits 1

@@ -35,6 +35,7 @@ global_route -congestion_report_file $build/congestion.rpt -verbose
 puts "global route: [count_markers $build/congestion.rpt] gcells over capacity"
 
 # repair on global routes
+hold_registers FIRM
 # No repair_design here: on global routes it buffers every net that crosses a slice for sharper edges
 # against coupling, which no limit asks for. That took 10,600 buffers, 200 ps of setup and overflowed
 # the channels. Slew and load were repaired with the clock tree and are repaired again on extracted
@@ -69,6 +70,7 @@ puts "routed: [count_markers $build/route_drc.rpt] router violations"
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
+hold_registers PLACED
 check_placement
 
 write_db $build/routed.odb
