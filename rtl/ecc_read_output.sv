@@ -22,7 +22,9 @@ module ecc_read_output (
 
   logic         pop;
   logic         output_load;
+  logic         output_active;
   logic         skid_load;
+  logic         skid_active;
   logic         output_clk;
   logic         skid_clk;
   logic         skid_poison;
@@ -33,15 +35,22 @@ module ecc_read_output (
   assign skid_load = line_valid && unit_rd_valid && !pop;
 
   // output register
+  // The clock gates take enables made from registers alone, because a gate is
+  // clocked well ahead of its registers and unit_rd_ready arrives late. The
+  // ready selects the output register's load at the registers instead.
+  assign output_active = line_valid || hold;
+
   ecc_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (output_active),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    unit_rd_data <= hold ? skid_data : line_data;
+    if (output_load) begin
+      unit_rd_data <= hold ? skid_data : line_data;
+    end
   end
 
   // Poison clears with valid, because it must be low while valid is low.
@@ -59,9 +68,14 @@ module ecc_read_output (
   end
 
   // skid entry
+  // It is written whenever a line meets a full output register. If the unit
+  // takes the output register in that cycle, the line goes there too, and the
+  // written entry is never used, because hold stays low.
+  assign skid_active = line_valid && unit_rd_valid;
+
   ecc_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_active),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
