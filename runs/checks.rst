@@ -318,3 +318,23 @@ Every check has run on the routed levels. The activity comes from one seed of
 each run, and the SRAMs' timing and power rest on their typical-only views, so
 the skew and slack at the SRAM pins and the macro power are estimates. The
 setup miss at SS and the top's skew are for the top's layout.
+
+Flat timing and skew on run B
+-----------------------------
+
+``make flat-timing`` was run again on the second routed top (run B of
+``runs/horsefly_ecc_first_pass.rst``, the 134.46 um slices)::
+
+   FIGURE flat_setup_slack_func_ss_ps -72.5 limit 0 FAIL
+   FIGURE flat_hold_slack_func_ss_ps 42.4 limit 0 PASS
+   FIGURE clk_core_skew_ss_ps 103.8 limit 100 FAIL
+   FIGURE flat_setup_slack_func_ff_ps 154.6 limit 0 PASS
+   FIGURE flat_hold_slack_func_ff_ps 12.6 limit 0 PASS
+   FIGURE clk_core_skew_ff_ps 56.7 limit 100 PASS
+   FIGURE flat_setup_slack_shift_ss_ps 5584.9 limit 0 PASS
+   FIGURE flat_hold_slack_shift_ss_ps 43.0 limit 0 PASS
+   FIGURE flat_setup_slack_shift_ff_ps 5788.8 limit 0 PASS
+   FIGURE flat_hold_slack_shift_ff_ps 14.4 limit 0 PASS
+
+The setup miss and the skew at SS stay open in ``signoff/pending``. The scan,
+four-state, SLVT and idle-power figures above were not repeated on run B.
