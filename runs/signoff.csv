@@ -16,3 +16,16 @@ ecc_slice,setup_slack_ns,0.118929
 ecc_slice,synth_cells,13329
 ecc_slice,timed_endpoints,9192
 ecc_slice,wire_length_um,209062
+horsefly_ecc,cell_area_um2,9650.05
+horsefly_ecc,core_area_um2,188154
+horsefly_ecc,die_area_um2,190147
+horsefly_ecc,excepted_endpoints,328
+horsefly_ecc,exceptions,18
+horsefly_ecc,hold_slack_ns,0.010712
+horsefly_ecc,max_delays_ns,11
+horsefly_ecc,period_ns,1
+horsefly_ecc,power_mw,159.564
+horsefly_ecc,setup_slack_ns,-0.038981
+horsefly_ecc,synth_cells,26752
+horsefly_ecc,timed_endpoints,62018
+horsefly_ecc,wire_length_um,994333
