@@ -61,9 +61,13 @@ traffic can run while the tables are loaded this way.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of the top level under
-``build/views/horsefly_ecc/``. The netlist and the parasitics include the
-eight slices.
+The views below are what the block hands over. Today ``make top-final``
+builds the top's GDS (``build/horsefly_ecc/final.gds``, slices and SRAM
+macros merged in), its netlist (``final.v``) and parasitics (``final.spef``),
+and ``make views LEVEL=ecc_slice`` the slice's LEF, Liberty at SS, TT and FF
+and SPEF (``build/ecc_slice/views/``). The constraints are in
+``constraints/``. A make target that collects the top's own abstract and
+timing models is not written yet.
 
 .. list-table::
    :header-rows: 1
