@@ -21,8 +21,10 @@ The slice is signed off: its whole sign-off run ends `SIGNOFF PASS` (28
 checks) at commit cb31c94, on the layout that the flow built at 7883c8e. The
 top level is routed and has been through the sign-off command, but it is not
 signed off: setup at SS misses by 39 ps, and its layout predates the last RTL
-change (0214b55). RTL freeze is not declared yet, and the functional ECO has
-not been started. The open items stand in `signoff/pending` with their figures.
+change (0214b55). RTL freeze is not declared yet, the functional ECO has
+not been started, and no make target collects the top's own LEF and Liberty
+views yet (`doc/integration.rst`). The open items stand in `signoff/pending`
+with their figures.
 
 Figures below are from the runs named in the last column; run B is the second
 routed top of `runs/horsefly_ecc_first_pass.rst` (top flow at ebc058b, RTL at
