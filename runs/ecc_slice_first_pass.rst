@@ -75,7 +75,7 @@ Results
    :header-rows: 1
 
    * - figure
-     - flow (laypnr extraction)
+     - flow (the router's extraction)
      - sign-off
    * - worst setup, SS / TT / FF
      - +115.2 / - / +265.5 ps
