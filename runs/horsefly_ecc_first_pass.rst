@@ -137,7 +137,9 @@ final database (SS, flow's own extraction): DRAM-side read valid to
 the slice hold pins +210.1 ps, the channel controllers to the root gate
 enables +211.7 ps.
 
-What was not run on run B: DRC and LVS (both passed on run A), the bench,
-coverage and mutants (unchanged RTL for those, and they pass in CI). The
+What was not run on run B: DRC and LVS (both passed on run A, on run A's
+layout), the bench, coverage and mutants. In the run table the overflow column
+is the tracks over the derated capacity at the first global route, and area and
+utilization count the slices as macros. The
 layout of run B predates commit 0214b55, which changed the unit read output's
 clock gates, so the next top build must take that change.

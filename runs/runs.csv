@@ -7,3 +7,13 @@ ecc_slice_first_pass,ecc_slice,signoff,118.9,0,13.1,,0,9158,50.7,7883c8e
 ecc_slice_outline,ecc_slice,signoff,77.0,0,12.4,,0,9181,52.1,eeb4680
 ecc_slice_outline,horsefly_ecc,route,-177.8,,12.4,50,21,,,0214b55
 ecc_slice_signoff,ecc_slice,signoff,118.9,0,13.1,,0,9158,50.7,cb31c94
+horsefly_ecc_first_pass_a,horsefly_ecc,place,-151.5,-976.7,,,,156702,83,027e5dd
+horsefly_ecc_first_pass_a,horsefly_ecc,cts,-237.1,-14980.4,7.0,,,158256,84,027e5dd
+horsefly_ecc_first_pass_a,horsefly_ecc,global_route,-248.1,-19125.3,3.0,231,,159746,85,027e5dd
+horsefly_ecc_first_pass_a,horsefly_ecc,final,-128.0,-3239.4,12.9,,0,159172,85,027e5dd
+horsefly_ecc_first_pass_a,horsefly_ecc,signoff,-113.1,-4152,11.9,,0,159172,84.6,027e5dd
+horsefly_ecc_first_pass_b,horsefly_ecc,place,-218.9,-1956.7,,,,156830,83,ebc058b
+horsefly_ecc_first_pass_b,horsefly_ecc,cts,-302.5,-42291.5,7.6,,,158306,84,ebc058b
+horsefly_ecc_first_pass_b,horsefly_ecc,global_route,-185.1,-4746.4,9.9,102,,159092,85,ebc058b
+horsefly_ecc_first_pass_b,horsefly_ecc,final,-132.0,-3044.3,12.6,,0,159316,85,ebc058b
+horsefly_ecc_first_pass_b,horsefly_ecc,signoff,-39.0,-2048,10.7,,0,159316,84.7,ebc058b
