@@ -80,6 +80,7 @@ module ecc_channel (
   logic         region_clk;
 
   logic         accept_seen;
+  logic         write_take;
   logic         write_taken;
   logic [2:0]   credit_count;
   logic [2:0]   outstanding;
@@ -204,9 +205,11 @@ module ecc_channel (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       accept_seen <= 1'b0;
+      write_taken <= 1'b0;
       credit_count <= '0;
     end else begin
       accept_seen <= write_accept;
+      write_taken <= write_take;
       credit_count <= outstanding;
     end
   end
@@ -313,7 +316,7 @@ module ecc_channel (
     .dram_wr_valid (dram_wr_valid),
     .dram_wr_ready (dram_wr_ready),
     .dram_wr_data  (dram_wr_data),
-    .taken         (write_taken)
+    .take          (write_take)
   );
 
   // poisoned lines

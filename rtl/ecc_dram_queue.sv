@@ -1,7 +1,15 @@
-// DRAM write queue of six lines. The head is the output port register, and
-// five more lines wait in a ring behind it. A line goes straight to the head
-// when the head is free and the ring is empty, so an empty queue adds no
-// latency. The credit count in the channel keeps the queue from overflowing.
+// DRAM write queue of six lines in a ring. The port shows the line at the
+// read pointer, so an empty queue adds no latency: a pushed line is written
+// at the read pointer and shown from the next edge.
+//
+// dram_wr_ready arrives late in the cycle, so it reaches only the count, the
+// pointers and the valid register. The lines are written on push and the
+// write pointer alone, and the port's select is the read pointer, a register,
+// kept in ten copies that each select 32 bits, so that no select wire spans
+// the queue.
+// When a take empties the queue, both pointers stay on the line just taken,
+// so that dram_wr_data does not change while dram_wr_valid is low. The credit
+// count in the channel keeps the queue from overflowing.
 module ecc_dram_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,89 +22,46 @@ module ecc_dram_queue (
   input  logic         dram_wr_ready,
   output logic [319:0] dram_wr_data,
 
-  output logic         taken
+  output logic         take
 );
 
-  localparam int RING_DEPTH = 5;
+  localparam int DEPTH = 6;
+  localparam int COPIES = 10;
+  localparam int SPAN = 320 / COPIES;
 
-  logic         ring_empty;
-  logic         head_load;
-  logic         head_active;
-  logic         head_clk;
-  logic         ring_read;
-  logic         ring_write;
-  logic         ring_store;
-  logic [2:0]   ring_count;
-  logic [2:0]   count_when_taken;
-  logic [2:0]   count_when_waiting;
-  logic [RING_DEPTH-1:0] read_pointer;
-  logic [RING_DEPTH-1:0] write_pointer;
-  logic [319:0] ring_data [RING_DEPTH];
-  logic [319:0] ring_head;
+  logic [2:0]       count;
+  logic [DEPTH-1:0] read_pointer;
+  logic [DEPTH-1:0] write_pointer;
+  logic [DEPTH-1:0] read_next;
+  logic [DEPTH-1:0] read_select [COPIES];
+  logic [319:0]     line [DEPTH];
 
-  // dram_wr_ready arrives late in the cycle, so each register behind it
-  // chooses between two values made from registers alone.
-  assign ring_empty = ring_count == '0;
+  // Next state after a take and after a wait, each made from registers and
+  // push alone. They are kept as nets, so that take selects between them in
+  // the last gate before each register: the inputs of these registers must
+  // be padded for hold, and a short, even path from dram_wr_ready leaves the
+  // most of the cycle to the pads.
+  (* keep *) logic [2:0]       count_when_taken;
+  (* keep *) logic [2:0]       count_when_waiting;
+  (* keep *) logic [DEPTH-1:0] read_when_taken;
+  (* keep *) logic [DEPTH-1:0] write_when_taken;
+  (* keep *) logic [DEPTH-1:0] write_when_waiting;
+  (* keep *) logic             valid_when_taken;
+  (* keep *) logic             valid_when_waiting;
+  logic             emptied;
 
-  always_comb begin
-    if (dram_wr_ready) begin
-      ring_read = !ring_empty;
-      ring_write = push && !ring_empty;
-      head_load = !ring_empty || push;
-    end else begin
-      ring_read = !dram_wr_valid && !ring_empty;
-      ring_write = push && (dram_wr_valid || !ring_empty);
-      head_load = !dram_wr_valid && (!ring_empty || push);
-    end
-  end
+  function automatic logic [DEPTH-1:0] next_entry(logic [DEPTH-1:0] pointer);
+    return {pointer[DEPTH-2:0], pointer[DEPTH-1]};
+  endfunction
 
-  assign count_when_taken = ring_count + 3'(push && !ring_empty) - 3'(!ring_empty);
-  assign count_when_waiting = ring_count + 3'(push && (dram_wr_valid || !ring_empty))
-                            - 3'(!dram_wr_valid && !ring_empty);
-
-  // head, the output register
-  // The clock gates take enables made from registers alone. A gate is
-  // clocked well ahead of its registers, so dram_wr_ready could not reach its
-  // enable in time, and it selects the head's load at the registers instead.
-  assign head_active = !ring_empty || push;
-
-  ecc_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_active),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (head_load) begin
-      dram_wr_data <= ring_empty ? push_data : ring_head;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dram_wr_valid <= 1'b0;
-      taken <= 1'b0;
-    end else begin
-      dram_wr_valid <= dram_wr_ready ? (!ring_empty || push) : (dram_wr_valid || !ring_empty || push);
-      taken <= dram_wr_valid && dram_wr_ready;
-    end
-  end
-
-  // ring
-  // A pushed line is written into the ring whenever the head is busy, before
-  // dram_wr_ready is known. If the head is taken in the same cycle and the
-  // ring is empty, the line goes to the head too, and the write pointer does
-  // not move, so the ring entry is simply written again later.
-  assign ring_store = push && (dram_wr_valid || !ring_empty);
-
-  for (genvar e = 0; e < RING_DEPTH; e++) begin : g_entry
+  // lines
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic         entry_clk;
     logic [319:0] entry;
 
     ecc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (ring_store && write_pointer[e]),
+      .enable      (push && write_pointer[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -105,32 +70,60 @@ module ecc_dram_queue (
       entry <= push_data;
     end
 
-    assign ring_data[e] = entry;
+    assign line[e] = entry;
   end
 
-  // With one-hot pointers the read is a plain AND-OR over the entries.
-  always_comb begin
-    ring_head = '0;
-    for (int e = 0; e < RING_DEPTH; e++) begin
-      ring_head = ring_head | (ring_data[e] & {320{read_pointer[e]}});
+  // With a one-hot read pointer the port's select is a plain AND-OR. Each copy
+  // of the pointer selects its own 32 bits.
+  for (genvar c = 0; c < COPIES; c++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_select[c] <= DEPTH'(1);
+      end else begin
+        read_select[c] <= read_next;
+      end
     end
+
+    logic [SPAN-1:0] part;
+
+    always_comb begin
+      part = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        part = part | (line[e][c*SPAN +: SPAN] & {SPAN{read_select[c][e]}});
+      end
+    end
+
+    assign dram_wr_data[c*SPAN +: SPAN] = part;
   end
+
+  // control
+  assign emptied = count == 3'd1 && !push;
+  assign count_when_taken = count + 3'(push) - 3'd1;
+  assign count_when_waiting = count + 3'(push);
+  assign read_when_taken = emptied ? read_pointer : next_entry(read_pointer);
+  assign write_when_waiting = push ? next_entry(write_pointer) : write_pointer;
+  assign write_when_taken = emptied ? read_pointer : write_when_waiting;
+  assign valid_when_taken = !emptied;
+  assign valid_when_waiting = count_when_waiting != '0;
+  assign read_next = take ? read_when_taken : read_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ring_count <= '0;
-      read_pointer <= RING_DEPTH'(1);
-      write_pointer <= RING_DEPTH'(1);
+      count <= '0;
+      read_pointer <= DEPTH'(1);
+      write_pointer <= DEPTH'(1);
+      dram_wr_valid <= 1'b0;
     end else begin
-      ring_count <= dram_wr_ready ? count_when_taken : count_when_waiting;
-      if (ring_read) begin
-        read_pointer <= {read_pointer[RING_DEPTH-2:0], read_pointer[RING_DEPTH-1]};
-      end
-      if (ring_write) begin
-        write_pointer <= {write_pointer[RING_DEPTH-2:0], write_pointer[RING_DEPTH-1]};
-      end
+      count <= take ? count_when_taken : count_when_waiting;
+      write_pointer <= take ? write_when_taken : write_when_waiting;
+      dram_wr_valid <= take ? valid_when_taken : valid_when_waiting;
+      read_pointer <= read_next;
     end
   end
+
+  // The channel counts credits with the take. Its register stands there, beside
+  // the credit count, rather than in the band at the DRAM-side pins.
+  assign take = dram_wr_valid && dram_wr_ready;
 
 
   // The checks start at the first reset, since the state is arbitrary before it.
@@ -149,7 +142,22 @@ module ecc_dram_queue (
 
   no_overflow : assert property (
     @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    ring_write |-> (ring_count < 3'(RING_DEPTH)) || ring_read
+    push |-> count < 3'(DEPTH)
+  );
+
+  valid_is_not_empty : assert property (
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    dram_wr_valid == (count != '0)
+  );
+
+  select_copies_agree : assert property (
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    read_select[0] == read_pointer && read_select[COPIES-1] == read_pointer
+  );
+
+  empty_pointers_meet : assert property (
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    count == '0 |-> read_pointer == write_pointer
   );
 
 endmodule
