@@ -271,10 +271,22 @@ proc model_insertion {liberty} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
-# Registers and slices that see the clock early get buffers in front of their group, beside the tap
-# that feeds it, up to the latest arrival. The first pass takes 40 ps a buffer; later passes take what
-# each group's buffers gave it in the pass before.
-set ::delay_history {}
+# Registers and slices that see the clock early get a chain of buffers in front of their group, beside
+# the tap that feeds it, up to the latest arrival of the slices' registers. A group that has come out
+# later than that loses buffers from its chain, and is otherwise left: chasing it would move every other
+# group and the slices' pins with it. The first pass takes 40 ps a buffer; later passes take the delay
+# that the timer gives each group's own chain, which the loading of the trunk does not confound.
+set ::delay_chains {}
+
+proc chain_unit {group input corner} {
+  if {![dict exists $::delay_chains $group] || [llength [dict get $::delay_chains $group]] == 0} {
+    return 40.0
+  }
+  set chain [dict get $::delay_chains $group]
+  set first [clock_arrival_at [get_pins [[lindex $chain 0] getName]/A] $corner clk_core]
+  set last [clock_arrival_at [get_pins [sink_name $input]] $corner clk_core]
+  return [expr {max(5.0, ($last - $first) / [llength $chain])}]
+}
 
 proc balance_clock {entries corner insertion pass} {
   set arrivals {}
@@ -291,24 +303,44 @@ proc balance_clock {entries corner insertion pass} {
     }
     lappend times $time
   }
-  set latest [tcl::mathfunc::max {*}$times]
+  set slice_times {}
+  foreach entry $entries time $times {
+    if {[lindex $entry 2] ne ""} {
+      lappend slice_times $time
+    }
+  }
+  set latest [tcl::mathfunc::max {*}$slice_times]
   set added 0
+  set removed 0
   set group 0
   foreach entry $entries time $times {
     incr group
-    set unit 40.0
-    if {[dict exists $::delay_history $group]} {
-      lassign [dict get $::delay_history $group] before count
-      if {$count > 0 && $time > $before} {
-        set unit [expr {max(10.0, ($time - $before) / $count)}]
+    set input [lindex $entry 0]
+    set unit [chain_unit $group $input $corner]
+    set chain [expr {[dict exists $::delay_chains $group] ? [dict get $::delay_chains $group] : {}}]
+    if {$time > $latest} {
+      # too late: drop buffers from the end of the chain
+      set count [expr {min([llength $chain], int(round(($time - $latest) / $unit)))}]
+      if {$count == 0} {
+        continue
       }
+      set keep [expr {[llength $chain] - $count}]
+      set feed [[[lindex $chain $keep] findITerm A] getNet]
+      $input disconnect
+      foreach inst [lrange $chain $keep end] {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+      $input connect $feed
+      dict set ::delay_chains $group [lrange $chain 0 $keep-1]
+      incr removed $count
+      continue
     }
     set count [expr {$pass == 1 ? int(($latest - $time) / $unit) : int(round(($latest - $time) / $unit))}]
-    dict set ::delay_history $group [list $time $count]
     if {$count == 0} {
       continue
     }
-    set input [lindex $entry 0]
     set net [$input getNet]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -318,10 +350,13 @@ proc balance_clock {entries corner insertion pass} {
     $input disconnect
     for {set i 0} {$i < $count} {incr i} {
       set net [clock_buffer clock_delay_${pass}_${group}_$i BUFx4f_ASAP7_75t_R $x $y $net]
+      lappend chain [lindex $::clock_cells end]
     }
     $input connect $net
+    dict set ::delay_chains $group $chain
     incr added $count
   }
-  puts [format "clock balance pass %d: groups from %.1f to %.1f ps at %s, %d delay buffers" \
-    $pass [tcl::mathfunc::min {*}$times] $latest $corner $added]
+  puts [format "clock balance pass %d at %s: groups from %.1f to %.1f ps, slices' registers %.1f to %.1f ps, %d delay buffers added, %d removed" \
+    $pass $corner [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [tcl::mathfunc::min {*}$slice_times] $latest $added $removed]
 }

@@ -79,6 +79,8 @@ source flow/scan_swap.tcl
 # Each column's port registers are fenced into the band strip above or below it, out to the middle of
 # the channels beside it, so that they stand between their pins and the slices. The bands stay open to
 # other cells (inclusive regions), which lets the muxes and buffers of the registers join them.
+# dram_rd_ready is a port register of the channel controller: left in the channel, channel 0's missed
+# its output budget by 93 ps on the wire down to its pin.
 proc fence {name x0 y0 x1 y1 pattern} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -105,7 +107,7 @@ for {set p 0} {$p < 4} {incr p} {
   fence north_band_$p $left [expr {$north_y + $slice_height}] $right $core_top \
     "^u_channel_$p\\.(write_(data|region)|u_write_gate|u_read_output\\.(unit_rd_data|skid_data|u_output_gate|u_skid_gate))"
   fence south_band_$p $left $margin $right $south_y \
-    "^u_channel_$p\\.(read_(data|region)|u_read_gate|u_dram_queue\\.)"
+    "^u_channel_$p\\.(read_(data|region)|dram_rd_ready|u_read_gate|u_dram_queue\\.)"
 }
 
 # taps

@@ -32,9 +32,11 @@ buffer_ports
 # group, and the placer kept them out of the bands: they filled the vertical channels, and their
 # wires to the bands crossed the slices on M7 fourteen thousand times over two columns, where global
 # routing had 5,400 tracks. So a free cell whose loads all stand in one band joins it, round by round
-# for the levels of a mux. Loads on slices and port buffers do not count, and a cell with no other
-# loads joins the band of its drivers. Nets of more than 16 pins (enables, selects, scan_en) are
-# passed by, so the controllers' logic stays in the channel.
+# for the levels of a mux. Loads on slices do not count. A cell whose only loads are port buffers joins
+# the band at their pins (without that, the DRAM write queue's output select, which drives the ports
+# straight, went to the channels and overflowed global routing 230,000 times); otherwise a cell with no
+# loads joins the band of its drivers. Nets of more than 16 pins (enables, selects, scan_en) are passed
+# by, so the controllers' logic stays in the channel.
 proc band_of_cells {iterms} {
   set bands {}
   foreach iterm $iterms {
@@ -56,6 +58,36 @@ proc port_buffer {inst} {
   return 0
 }
 
+# The band whose fence holds the pin of the output port that a port buffer drives, or "" where no band
+# reaches the pin (register port, scan). Logic that drives an output port straight, such as the select
+# of the DRAM write queue, then joins the band at its pins.
+proc port_band {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach group [[ord::get_db_block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} {
+          continue
+        }
+        foreach rect [$region getBoundaries] {
+          set dx [expr {max([$rect xMin] - $x, 0, $x - [$rect xMax])}]
+          set dy [expr {max([$rect yMin] - $y, 0, $y - [$rect yMax])}]
+          if {$dx == 0 && $dy <= [ord::microns_to_dbu 5]} {
+            return $group
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
 set block [ord::get_db_block]
 for {set round 1} {$round <= 4} {incr round} {
   set joined 0
@@ -66,6 +98,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set loads {}
     set drivers {}
+    set port_bands {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} {
@@ -76,7 +109,12 @@ for {set round 1} {$round <= 4} {incr round} {
           continue
         }
         if {[$iterm isOutputSignal] && [$other isInputSignal]} {
-          if {![[[$other getInst] getMaster] isBlock] && ![port_buffer [$other getInst]]} {
+          if {[port_buffer [$other getInst]]} {
+            set band [port_band [$other getInst]]
+            if {$band ne ""} {
+              lappend port_bands $band
+            }
+          } elseif {![[[$other getInst] getMaster] isBlock]} {
             lappend loads $other
           }
         } elseif {[$iterm isInputSignal] && [$other isOutputSignal] && [llength [$net getITerms]] <= 16} {
@@ -87,7 +125,11 @@ for {set round 1} {$round <= 4} {incr round} {
     if {[llength $loads] > 16} {
       continue
     }
-    set band [band_of_cells [expr {[llength $loads] ? $loads : $drivers}]]
+    if {[llength $loads] == 0 && [llength [lsort -unique $port_bands]] == 1} {
+      set band [lindex $port_bands 0]
+    } else {
+      set band [band_of_cells [expr {[llength $loads] ? $loads : $drivers}]]
+    }
     if {$band ne ""} {
       $band addInst $inst
       incr joined

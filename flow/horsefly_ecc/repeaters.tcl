@@ -160,3 +160,62 @@ proc hold_registers {status} {
   }
   return $count
 }
+
+# Hold pads stay where an earlier repair put them, and setup repair here keeps its buffers (see
+# route.tcl), so a pad whose path has since gained hold slack can cost setup for nothing: the DRAM write
+# data outputs missed setup by 12 ps behind three pads while their hold slack at FF was 56 ps. A pad on
+# a path that misses setup goes, one at a time and worst setup first, where the hold slack through it
+# exceeds $hold_above ps, which covers the pad's own delay at the fast corner with room to spare. A
+# pad that drives a port goes only where another buffer stays between the port and the logic. Returns
+# the nets that took over a pad's loads.
+proc release_hold_pads {hold_above} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [get_cells -quiet hold*] {
+    set pin [get_pins [get_full_name $inst]/Y]
+    set setup [get_property $pin slack_max]
+    if {$setup < 0} {
+      lappend candidates [list [get_full_name $inst] $setup]
+    }
+  }
+  set removed 0
+  set changed {}
+  foreach entry [lsort -real -index 1 $candidates] {
+    set name [lindex $entry 0]
+    set pin [get_pins $name/Y]
+    if {[get_property $pin slack_max] >= 0 || [get_property $pin slack_min] <= $hold_above} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} {
+      # A pad at a port goes only where a buffer drives it alone, which then stays as the port's buffer.
+      set others [lsearch -all -inline -not -exact [$input getITerms] [$inst findITerm A]]
+      if {[llength [$input getBTerms]] || [llength $others] != 1
+          || ![regexp {^(BUF|HB)} [[[lindex $others 0] getInst] getMaster] getName]]} {
+        continue
+      }
+      set driver [lindex $others 0]
+      odb::dbInst_destroy $inst
+      $driver disconnect
+      $driver connect $output
+      odb::dbNet_destroy $input
+      lappend changed $output
+      incr removed
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend changed $input
+    incr removed
+  }
+  puts "hold pads released from setup paths: $removed of [llength $candidates] on failing paths"
+  return [lsort -unique $changed]
+}

@@ -43,6 +43,7 @@ hold_registers FIRM
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 20 -skip_buffer_removal
+release_hold_pads 30
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
@@ -63,6 +64,21 @@ detailed_route -output_drc $build/route_drc.rpt -verbose 1
 unset_dont_use $delay_cells
 repair_routed_timing -setup_margin 20 -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set_dont_use $delay_cells
+
+# Pads that the repairs on estimates left on paths that now miss setup go if the extracted hold slack
+# allows, and the nets that took over their loads are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+global_route -start_incremental
+set released [release_hold_pads 40]
+foreach net $released {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if {[llength $released]} {
+  detailed_route -output_drc $build/route_drc.rpt -verbose 1
+}
 detailed_route -check_only -output_drc $build/route_drc.rpt
 puts "routed: [count_markers $build/route_drc.rpt] router violations"
 
