@@ -212,4 +212,5 @@ signoff:
 	$(MAKE) LEVEL=ecc_slice final views
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
+	$(MAKE) top-views
 	$(MAKE) checks

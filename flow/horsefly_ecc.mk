@@ -23,7 +23,7 @@ SLICE_GDS := build/ecc_slice/final.gds
 file_hashes = $(foreach file,$(1),$(if $(wildcard $(file)),$(file)=$(firstword $(shell sha256sum $(file))),\
   $(error $(file) is missing; the slice's flow writes it)))
 
-.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-final signoff-top
+.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-final signoff-top top-views
 
 # synthesis of the top, the slices as cells of their model
 $(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl tools/top.mk FORCE
@@ -127,3 +127,21 @@ signoff-top: top-final
 	@if pgrep -f "signoff[ ]run" > /dev/null; then echo "another sign-off run is going on; wait for it"; exit 1; fi
 	rm -rf build/signoff/$(TOP)
 	signoff run signoff/$(TOP).toml
+
+# hand-off views of the top: abstract and one timing model a corner, each corner in a session of its
+# own with the slices' model of that corner
+TOP_VIEWS := $(TOP_BUILD)/views
+
+.PRECIOUS: $(TOP_VIEWS)/views_%.stamp
+$(TOP_VIEWS)/views_%.stamp: $(TOP_BUILD)/final.def $(TOP_SDC) flow/horsefly_ecc/views.tcl flow/corners.tcl tools/tools.mk FORCE
+	$(call stamp,$(TOP_LAYOUT_ENV) CORNER=$* $(call file_hashes,build/ecc_slice/views/ecc_slice_$*.lib build/ecc_slice/views/ecc_slice.lef))
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/views_%.stamp
+	$(TOP_LAYOUT_ENV) CORNER=$* $(PINNED) $(call layout,flow/horsefly_ecc/views.tcl) > $(TOP_VIEWS)/views_$*.log 2>&1 \
+	  || { tail -30 $(TOP_VIEWS)/views_$*.log; exit 1; }
+	grep '^insertion delay' $(TOP_VIEWS)/views_$*.log
+
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_ss.lib
+	test -s $@
+
+top-views: $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
