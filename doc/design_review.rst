@@ -3,7 +3,8 @@ Horsefly-ECC design review
 
 The architecture was reviewed against the block implementation specification
 before design work began, and a second review of it found R15 and R16. R17
-came from the project's own four-state run. Each
+came from the project's own four-state run, and R18 from the top's first
+sign-off run. Each
 finding below has a failing case worked through the design, and the fix now
 in *Horsefly-ECC specification* or the reason for none. Bench runs are named
 by their plusarg (``+test=NAME``).
@@ -174,3 +175,20 @@ by their plusarg (``+test=NAME``).
        and takes no request, and keeps its reset flag, while it is asserted.
      - The four-state power-up run (``make four-state-netlist``), 65,117
        unknown control samples before the fix and none after
+   * - R18
+     - A write line is taken while the next one waits. ``dram_wr_ready``
+       comes 550 ps into the cycle and selected the load of the 320 head
+       registers of the write queue, which were the output port registers.
+       Every register behind the input needs about 70 ps of hold padding at
+       FF, and the pads sat on the shared trunk: 155 ps of them at SS ahead
+       of a 320-way select. Setup missed by 39 ps over 143 endpoints (the
+       top's sign-off run B).
+     - serious
+     - The queue is a ring of six lines whose read pointer, kept in ten
+       copies of 32 bits each, selects the port. ``dram_wr_ready`` reaches
+       only 76 registers, each through one mux, and no line register waits
+       for it.
+     - ``backpressure`` (random ``dram_wr_ready``, held low through a read
+       burst, every line checked against the reference model, and
+       ``dram_wr_data`` checked unchanged while ``dram_wr_valid`` is low);
+       setup at SS in the top's sign-off run C

@@ -61,13 +61,16 @@ traffic can run while the tables are loaded this way.
 Hand-off views
 --------------
 
-The views below are what the block hands over. Today ``make top-final``
-builds the top's GDS (``build/horsefly_ecc/final.gds``, slices and SRAM
-macros merged in), its netlist (``final.v``) and parasitics (``final.spef``),
-and ``make views LEVEL=ecc_slice`` the slice's LEF, Liberty at SS, TT and FF
-and SPEF (``build/ecc_slice/views/``). The constraints are in
-``constraints/``. A make target that collects the top's own abstract and
-timing models is not written yet.
+The views below are what the block hands over. ``make top-final`` builds
+the top's GDS (``build/horsefly_ecc/final.gds``, slices and SRAM macros
+merged in), its netlist (``final.v``) and parasitics (``final.spef``);
+``make top-views`` its abstract, a timing model at SS, TT and FF and the SPEF
+of each corner (``build/horsefly_ecc/views/``); and ``make views
+LEVEL=ecc_slice`` the same for the slice (``build/ecc_slice/views/``). Each
+timing model is written in a session with its corner alone, from a copy of
+the functional constraints without ``set_driving_cell``, with ``scan_en``
+free so that the shift paths stay in the model. The constraints are in
+``constraints/``. ``make signoff`` builds all of them.
 
 .. list-table::
    :header-rows: 1

@@ -216,8 +216,10 @@ the DRAM controller schedules reads against the fixed delay.
 - six write lines are accepted and not yet taken at ``dram_wr_valid``;
 - a table commit claims the channel's next region-map slot.
 
-``dram_wr_ready`` low holds write lines in a six-entry queue in front of
-``dram_wr_data`` and never stalls reads. ``unit_wr_ready`` depends only on
+``dram_wr_ready`` low holds write lines in a six-line queue in front of
+``dram_wr_data`` and never stalls reads. ``dram_wr_data`` comes from the
+queue's registers through a six-way select whose control is a register, not
+from a single register; it does not change while ``dram_wr_valid`` is low. ``unit_wr_ready`` depends only on
 registers, never on an input in the same cycle.
 
 The throughput at full use is one transfer a channel a cycle, 32 data bytes,

@@ -104,7 +104,7 @@ reads carry data and poison. The top's output register follows.
      - S3 device order, slice output register
      - S2 array output (syndrome)
    * - T5
-     - top output register (head of the write queue)
+     - top output: the write queue's line at its read pointer
      - S3 data and poison, slice output register
    * - T6
      -
@@ -142,17 +142,30 @@ the unit must keep ``unit_rd_ready`` high while it has reads outstanding.
 The DRAM write output never stalls the channel. A DRAM controller may hold
 ``dram_wr_ready`` low during a read burst, and if that froze both directions
 read returns would be lost or the channel would hang. The write output is
-therefore a six-entry queue per channel whose head is the output port
-register. A credit count lets a unit write in only while fewer than six writes
-are outstanding, so the queue cannot overflow. A write accepted at edge a is
-taken at a+6 at the earliest, and ``unit_wr_ready`` may not look at
-``dram_wr_ready`` in the same cycle, so a credit comes back one edge after the
-take. A stream of writes alone therefore runs at six lines in seven cycles
-(about 110 data bytes a cycle for the block). Mixed traffic keeps full rate,
-because the reads fill the other slots: the workload run measures 121.5 bytes
-a cycle. Full rate for writes alone would need a seventh entry, 1,284 more
-flops. The queue costs 4 x 6 x 321 = 7,704 flops in the top, of which the
-output register and skid entry that it replaces were 2,568.
+therefore a queue of six lines per channel, a ring whose read pointer selects
+the line on ``dram_wr_data``. A credit count lets a unit write in only while
+fewer than six writes are outstanding, so the queue cannot overflow. A write
+accepted at edge a is taken at a+6 at the earliest, and ``unit_wr_ready`` may
+not look at ``dram_wr_ready`` in the same cycle, so a credit comes back one
+edge after the take. A stream of writes alone therefore runs at six lines in
+seven cycles (about 110 data bytes a cycle for the block). Mixed traffic keeps
+full rate, because the reads fill the other slots: the workload run measures
+121.5 bytes a cycle. Full rate for writes alone would need a seventh entry,
+1,284 more flops.
+
+``dram_wr_ready`` comes 550 ps into the cycle, and every register behind it
+must be padded for hold (its budget counts from the mean clock arrival, and
+the register behind the port sees the clock late, by the on-chip variation of
+a 600 ps tree). So it reaches only the count, the two one-hot pointers, the
+valid register and ten copies of the read pointer, 76 registers, each through
+one mux. The lines themselves are written on push and the write pointer, and
+each copy of the read pointer selects 32 bits of the port, so that no select
+wire spans the queue. A first design, whose head was the output register and
+took its next line on ``dram_wr_ready``, missed setup by 39 ps at SS behind
+the pads on that 320-bit load select. When a take empties the queue both
+pointers stay on the line just taken, so ``dram_wr_data`` does not change
+while ``dram_wr_valid`` is low, and the next line is written there. The queue
+costs 4 x (6 x 320 + 76) = 7,984 flops in the top.
 
 Every edge gives the region-map slot to at most one user. At an advancing edge
 that user is a write in the top's input register, a read in the slice's
