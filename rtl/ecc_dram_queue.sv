@@ -126,11 +126,14 @@ module ecc_dram_queue (
   assign take = dram_wr_valid && dram_wr_ready;
 
 
-  // The checks start at the first reset, since the state is arbitrary before it.
-  logic reset_seen = 1'b0;
+  // The checks start once the reset has been low for three edges, since the
+  // state is arbitrary before it, the reset itself included.
+  logic [2:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (&reset_history) begin
       reset_seen <= 1'b1;
     end
   end

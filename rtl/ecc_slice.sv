@@ -219,12 +219,16 @@ module ecc_slice #(
   assign scan_out = '0;
 
   // one region-map user a slot
-  // The check starts once a reset has been seen, because before it the valid
-  // registers hold any value, the local reset included.
-  logic reset_seen = 1'b0;
+  // The check starts once the local reset has been low for three edges,
+  // because before it the valid registers hold any value, the local reset
+  // and the top's reset synchronizer included: from a random power-up state
+  // the reset can read low for one edge and high again before it settles.
+  logic [2:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (!reset_n) begin
+    reset_history <= {reset_history[1:0], !reset_n};
+    if (&reset_history) begin
       reset_seen <= 1'b1;
     end
   end
