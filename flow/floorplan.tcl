@@ -6,11 +6,12 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 # outline
-# The core is 2,490 sites by 498 rows (134.46 um square), inside a 1.08 um margin that keeps the
-# row and track grids of the kit on the die origin.
+# The core is 2,458 sites by 492 rows (132.73 by 132.84 um), inside a 1.08 um margin that keeps the
+# row and track grids of the kit on the die origin. The routed slice of 134.46 um square read 50.7%;
+# this core takes the same 9,158 um2 of cells, taps and macros to 52%.
 set margin 1.08
-set core_width [expr {2490 * 0.054}]
-set core_height [expr {498 * 0.27}]
+set core_width [expr {2458 * 0.054}]
+set core_height [expr {492 * 0.27}]
 set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 initialize_floorplan -site asap7sc7p5t \

@@ -33,8 +33,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices
-# The slice's supply pins are its M6 straps; the core grid's M7 lands on them.
-define_pdn_grid -name slices -macro -cells ecc_slice -voltage_domains CORE
+# The slice's supply pins are its M6 straps; the core grid's M7 lands on them. The core grid's straps
+# stop a halo short of each slice, as far as the rows do: on the 134.89 um slices an M6 strap of VSS
+# ended 0.04 um from the west-edge pins of column 0, and detailed routing left 22 violations there.
+define_pdn_grid -name slices -macro -cells ecc_slice -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
