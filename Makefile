@@ -30,6 +30,8 @@ LAYOUT_ENV := DESIGN=$(LEVEL) BUILD_DIR=$(BUILD) SDC_FILE=$(SDC)
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
+# Whole sign-off runs use a fixed number of cores, so that they repeat exactly.
+SIGNOFF_CORES ?= 12
 # Layout runs after placement use 8 threads on these cores.
 LAYOUT_CPUS ?= 0-7
 PINNED := taskset -c $(LAYOUT_CPUS)
@@ -148,7 +150,7 @@ views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_
 signoff-slice:
 	$(MAKE) LEVEL=ecc_slice final
 	rm -rf build/signoff/ecc_slice
-	signoff run signoff/ecc_slice.toml
+	signoff run -j $(SIGNOFF_CORES) --record signoff/ecc_slice.toml
 
 # picture of the placed level
 runs/$(LEVEL)_placed.png: $(BUILD)/placed.odb flow/picture.tcl

@@ -126,7 +126,7 @@ top-final: $(TOP_BUILD)/final.gds runs/$(TOP)_routed.png
 signoff-top: top-final
 	@if pgrep -f "signoff[ ]run" > /dev/null; then echo "another sign-off run is going on; wait for it"; exit 1; fi
 	rm -rf build/signoff/$(TOP)
-	signoff run signoff/$(TOP).toml
+	signoff run -j $(SIGNOFF_CORES) --record signoff/$(TOP).toml
 
 # hand-off views of the top: abstract and one timing model a corner, each corner in a session of its
 # own with the slices' model of that corner
