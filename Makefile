@@ -61,7 +61,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 synth: $(BUILD)/synth.v
 
 # floorplan: outline, macros, taps, power grid, pins, scan flops
-$(BUILD)/floorplan.stamp: $(BUILD)/synth.v $(SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl tools/tools.mk FORCE
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v $(SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(LAYOUT_ENV))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
@@ -71,7 +71,7 @@ floorplan: $(BUILD)/floorplan.odb
 
 # placement: scan chains, timing-driven global placement, repair, detailed placement
 $(BUILD)/place.stamp: $(BUILD)/floorplan.odb $(SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/eco_room.tcl \
-    flow/report.tcl tools/tools.mk FORCE
+    flow/report.tcl tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(LAYOUT_ENV))
 
 $(BUILD)/placed.odb: $(BUILD)/place.stamp
@@ -86,7 +86,7 @@ slice-place:
 # clock tree: register tree with the SRAMs hung on it, setup and hold repair at SS and FF
 CORNER_SCRIPTS := flow/corners.tcl flow/dont_use.tcl flow/hold.tcl flow/eco_room.tcl flow/report.tcl
 
-$(BUILD)/cts.stamp: $(BUILD)/placed.odb $(SDC) flow/cts.tcl $(CORNER_SCRIPTS) tools/tools.mk FORCE
+$(BUILD)/cts.stamp: $(BUILD)/placed.odb $(SDC) flow/cts.tcl $(CORNER_SCRIPTS) tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(LAYOUT_ENV))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
@@ -96,7 +96,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 cts: $(BUILD)/cts.odb
 
 # routing: global route, repair, detailed route, fillers
-$(BUILD)/route.stamp: $(BUILD)/cts.odb $(SDC) flow/route.tcl $(CORNER_SCRIPTS) tools/tools.mk FORCE
+$(BUILD)/route.stamp: $(BUILD)/cts.odb $(SDC) flow/route.tcl $(CORNER_SCRIPTS) tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(LAYOUT_ENV))
 
 $(BUILD)/routed.odb: $(BUILD)/route.stamp
@@ -108,7 +108,7 @@ $(BUILD)/routed.odb: $(BUILD)/route.stamp
 route: $(BUILD)/routed.odb
 
 # final: database and DEF for sign-off, netlist, parasitics, timing on extracted wires, GDS and picture
-$(BUILD)/final.stamp: $(BUILD)/routed.odb $(SDC) flow/final.tcl $(CORNER_SCRIPTS) scripts/merge_gds.py tools/tools.mk FORCE
+$(BUILD)/final.stamp: $(BUILD)/routed.odb $(SDC) flow/final.tcl $(CORNER_SCRIPTS) scripts/merge_gds.py tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(LAYOUT_ENV))
 
 $(BUILD)/final.def: $(BUILD)/final.stamp
@@ -133,7 +133,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
 
 .PRECIOUS: $(VIEWS)/views_%.stamp
-$(VIEWS)/views_%.stamp: $(BUILD)/final.def $(SDC) flow/views.tcl flow/corners.tcl tools/tools.mk FORCE
+$(VIEWS)/views_%.stamp: $(BUILD)/final.def $(SDC) flow/views.tcl flow/corners.tcl tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(LAYOUT_ENV) CORNER=$*)
 
 $(VIEWS)/$(LEVEL)_%.lib: $(VIEWS)/views_%.stamp

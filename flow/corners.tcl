@@ -3,6 +3,7 @@ set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 8
+source tools/layout.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {

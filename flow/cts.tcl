@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 # tree
 # The skew bound keeps the slice well inside the 100 ps of the whole hierarchy. Without inverters every
 # leaf net has the polarity of the clock pin, so any of them can take an SRAM.
-clock_tree_synthesis -max_skew 40 -no_inverters
+build_clock_tree 40
 
 # SRAMs onto the tree
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the branch above the nearest leaf,
@@ -102,7 +102,7 @@ global_connect
 detailed_placement
 
 # The tree is balanced again with the SRAM loads on its leaves.
-repair_clock_tree -max_skew 40
+rebalance_clock_tree 40
 
 # constraints behind the tree
 # Port budgets now count from the mean register clock arrival, so the constraints are read again.

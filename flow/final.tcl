@@ -27,4 +27,4 @@ puts "clock tree"
 report_clock_skew -digits 1
 source flow/report.tcl
 report_stage final $corners
-check_wiring
+check_routed_wiring

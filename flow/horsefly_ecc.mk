@@ -1,7 +1,7 @@
 # Top level with the eight slices as hardened blocks
 #
 #   make top-synth | top-floorplan | top-place | top-picture
-#   make top-cts | top-route | top-final    the top from its placed database to GDS
+#   make top-cts | top-route | top-eco | top-final    the top from its placed database to GDS
 #   make signoff-top                        the whole sign-off run of the routed top
 #
 # Included by the Makefile, whose stamp rule, tool layer and slice views these use.
@@ -23,7 +23,7 @@ SLICE_GDS := build/ecc_slice/final.gds
 file_hashes = $(foreach file,$(1),$(if $(wildcard $(file)),$(file)=$(firstword $(shell sha256sum $(file))),\
   $(error $(file) is missing; the slice's flow writes it)))
 
-.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-final signoff-top top-views
+.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-final signoff-top top-views top-eco
 
 # synthesis of the top, the slices as cells of their model
 $(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl tools/top.mk FORCE
@@ -39,7 +39,7 @@ top-synth: $(TOP_BUILD)/synth.v
 
 # floorplan: outline, slices, bands, taps, root gates, power grid, pins, scan flops
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(TOP_SDC) flow/setup.tcl flow/scan_swap.tcl \
-    $(addprefix flow/horsefly_ecc/,floorplan.tcl pdn.tcl pins.tcl) tools/tools.mk FORCE
+    $(addprefix flow/horsefly_ecc/,floorplan.tcl pdn.tcl pins.tcl) tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(TOP_LAYOUT_ENV) $(call file_hashes,$(SLICE_VIEWS)))
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
@@ -51,7 +51,7 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 
 # placement: scan chains, timing-driven global placement, repair, detailed placement, cross-die paths
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.odb $(TOP_SDC) flow/setup.tcl \
-    $(addprefix flow/horsefly_ecc/,place.tcl scan_stitch.tcl cross_paths.tcl repeaters.tcl) tools/tools.mk FORCE
+    $(addprefix flow/horsefly_ecc/,place.tcl scan_stitch.tcl cross_paths.tcl repeaters.tcl) tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(TOP_LAYOUT_ENV) $(call file_hashes,$(SLICE_VIEWS)))
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp
@@ -73,7 +73,7 @@ top-picture: runs/$(TOP)_placed.png
 TOP_STAGE_SCRIPTS := flow/corners.tcl flow/dont_use.tcl $(addprefix flow/horsefly_ecc/,report.tcl cross_paths.tcl repeaters.tcl)
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/placed.odb $(TOP_SDC) $(addprefix flow/horsefly_ecc/,cts.tcl clock_tree.tcl) \
-    $(TOP_STAGE_SCRIPTS) tools/tools.mk FORCE
+    $(TOP_STAGE_SCRIPTS) tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(TOP_LAYOUT_ENV) $(call file_hashes,$(SLICE_VIEWS)))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
@@ -84,7 +84,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 top-cts: $(TOP_BUILD)/cts.odb
 
 # routing: global route, repair, detailed route, fillers
-$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb $(TOP_SDC) flow/horsefly_ecc/route.tcl $(TOP_STAGE_SCRIPTS) tools/tools.mk FORCE
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb $(TOP_SDC) flow/horsefly_ecc/route.tcl $(TOP_STAGE_SCRIPTS) tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(TOP_LAYOUT_ENV) $(call file_hashes,$(SLICE_VIEWS)))
 
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
@@ -95,8 +95,22 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 
 top-route: $(TOP_BUILD)/routed.odb
 
+# ECO on the routed database: the last setup and clock slew misses on extracted wires, by sizing alone,
+# and the changed nets routed again
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb $(TOP_SDC) flow/horsefly_ecc/eco.tcl $(TOP_STAGE_SCRIPTS) tools/tools.mk \
+    tools/layout.tcl FORCE
+	$(call stamp,$(TOP_LAYOUT_ENV) $(call file_hashes,$(SLICE_VIEWS)))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
+	$(TOP_LAYOUT_ENV) $(PINNED) $(call layout,flow/horsefly_ecc/eco.tcl) > $(TOP_BUILD)/eco.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
+	grep '^clock slew:\|^eco' $(TOP_BUILD)/eco.log
+	sed -n '/^eco_func timing/,/^Design area/p' $(TOP_BUILD)/eco.log | grep -v '^wrote\|^$$\|^Group\|^---'
+
+top-eco: $(TOP_BUILD)/eco.odb
+
 # final: database and DEF for sign-off, netlist, parasitics, timing on extracted wires, GDS and picture
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/routed.odb $(TOP_SDC) flow/horsefly_ecc/final.tcl $(TOP_STAGE_SCRIPTS) tools/tools.mk FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb $(TOP_SDC) flow/horsefly_ecc/final.tcl $(TOP_STAGE_SCRIPTS) tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(TOP_LAYOUT_ENV) $(call file_hashes,$(SLICE_VIEWS)))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.stamp
@@ -133,7 +147,7 @@ signoff-top: top-final
 TOP_VIEWS := $(TOP_BUILD)/views
 
 .PRECIOUS: $(TOP_VIEWS)/views_%.stamp
-$(TOP_VIEWS)/views_%.stamp: $(TOP_BUILD)/final.def $(TOP_SDC) flow/horsefly_ecc/views.tcl flow/corners.tcl tools/tools.mk FORCE
+$(TOP_VIEWS)/views_%.stamp: $(TOP_BUILD)/final.def $(TOP_SDC) flow/horsefly_ecc/views.tcl flow/corners.tcl tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(TOP_LAYOUT_ENV) CORNER=$* $(call file_hashes,build/ecc_slice/views/ecc_slice_$*.lib build/ecc_slice/views/ecc_slice.lef))
 
 $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/views_%.stamp

@@ -12,7 +12,7 @@ proc report_stage {stage corners} {
   report_design_area
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/${stage}_paths.rpt
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build/${stage}_paths.rpt
-  report_check_types -max_transition -max_capacitance -max_fanout -violators -digits 1 >> $build/${stage}_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $build/${stage}_paths.rpt
 
   # The array output registers keep at least 60 ps for the XOR that the check inversion will add.
   set array_outputs [get_pins -hierarchical {*u_lane.check_2*/D *u_lane.syndrome_2*/D}]

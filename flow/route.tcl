@@ -35,11 +35,11 @@ detailed_route -output_drc $build/route_drc.rpt -verbose 1
 
 # repair on extracted wires
 # Extraction finds hold a few ps short at FF where the global routes foretold it met.
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-repair_routed_timing -setup_margin 20 -hold_margin 10 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_extracted_timing $platform/rcx_patterns.rules 20 10
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-detailed_route -check_only
+check_routes
 
 # fillers
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -19,7 +19,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # trees
 # clk_reg serves 86 registers of the register port at the west edge, which the tree builder handles.
-clock_tree_synthesis -clk_nets clk_reg -max_skew 30 -no_inverters
+build_clock_tree 30 -clk_nets clk_reg
 source flow/horsefly_ecc/clock_tree.tcl
 detailed_placement
 

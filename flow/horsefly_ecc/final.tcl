@@ -5,7 +5,7 @@ set views build/ecc_slice/views
 read_lef $views/ecc_slice.lef
 read_liberty -corner SS $views/ecc_slice_ss.lib
 read_liberty -corner FF $views/ecc_slice_ff.lib
-read_db $build/routed.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
@@ -30,4 +30,4 @@ report_clock_balance $corners
 report_top_stage final $corners
 set cross_stage final
 source flow/horsefly_ecc/cross_paths.tcl
-check_wiring
+check_routed_wiring

@@ -62,7 +62,7 @@ detailed_route -output_drc $build/route_drc.rpt -verbose 1
 
 # repair on extracted wires
 unset_dont_use $delay_cells
-repair_routed_timing -setup_margin 20 -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_extracted_timing $platform/rcx_patterns.rules 20 5
 set_dont_use $delay_cells
 
 # Pads that the repairs on estimates left on paths that now miss setup go if the extracted hold slack
@@ -79,7 +79,7 @@ global_route -end_incremental
 if {[llength $released]} {
   detailed_route -output_drc $build/route_drc.rpt -verbose 1
 }
-detailed_route -check_only -output_drc $build/route_drc.rpt
+check_routes $build/route_drc.rpt
 puts "routed: [count_markers $build/route_drc.rpt] router violations"
 
 # fillers

@@ -1,0 +1,222 @@
+# Top ECO on the routed database: the last setup and clock slew misses on extracted wires, by sizing
+#
+# The route stage repairs with the flow's SDC, in which scan_en is free, so the scan outputs of the
+# slices, which shift at 1 GHz there, stay the worst clk_core paths and the repair gives up near them.
+# The functional paths behind them reach the final database a few picoseconds short: in sign-off run D
+# dram_rd_valid[1] into the enables of clock gate 30 missed setup at SS by 1 ps (8.5 ps on the flow's
+# own extraction), and the net from clock_channel_1_driver to its eight mid buffers reached 324 ps of
+# slew at SS against the cells' 320 ps. This stage mends such misses with the functional mode's case
+# analysis, by sizing and swapping cells alone, so that no buffer is added and no cell but the changed
+# ones moves; then it routes again only the nets whose pins changed.
+set corners {SS FF}
+source flow/corners.tcl
+set views build/ecc_slice/views
+read_lef $views/ecc_slice.lef
+read_liberty -corner SS $views/ecc_slice_ss.lib
+read_liberty -corner FF $views/ecc_slice_ff.lib
+read_db $build/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+source flow/dont_use.tcl
+source flow/horsefly_ecc/report.tcl
+
+set block [ord::get_db_block]
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# master, location and status of every cell but the fillers, and the pins of every signal net
+proc layout_state {} {
+  global block fillers
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $fillers} {
+      continue
+    }
+    dict set cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    dict set nets [$net getName] [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+  }
+  return [list $cells $nets]
+}
+
+# The cells' max_transition in the kit's libraries is 320 ps. A clock net whose slowest load pin comes
+# within 5% of it gets its driving buffer one size up, as long as one is left.
+set clock_slew_limit 320.0
+set buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+proc upsize_slow_clock_drivers {} {
+  global block clock_slew_limit buffer_sizes
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF\w+)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match clock_* [$inst getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst <= 0.95 * $clock_slew_limit} {
+      continue
+    }
+    set step [lsearch -exact $buffer_sizes $size]
+    if {$step < 0 || $step == [llength $buffer_sizes] - 1} {
+      puts "clock slew: [$inst getName] ($master) drives [format %.1f $worst] ps and has no larger size"
+      continue
+    }
+    set larger [lindex $buffer_sizes [expr {$step + 1}]]_ASAP7_75t_$vt
+    # The tree's buffers are dont_touch against repair; the change here is deliberate.
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] $larger
+    $inst setDoNotTouch $touch
+    puts "clock slew: [$inst getName] $master to $larger ([format %.1f $worst] ps at its slowest load)"
+    incr changed
+  }
+  return $changed
+}
+
+# One round: sizing on the extracted wires of the last route, legalization of the changed cells alone,
+# and the nets whose pins changed routed again. Returns the worst functional setup slack at SS on the
+# new extraction.
+proc eco_round {round} {
+  global block build fillers platform corners
+  lassign [layout_state] cells_before nets_before
+  global_route -start_incremental
+
+  # clock slew
+  set upsized [upsize_slow_clock_drivers]
+
+  # setup in the functional mode, by sizing and threshold swaps
+  set_case_analysis 0 [get_ports scan_en]
+  repair_setup_by_sizing 10
+  unset_case_analysis [get_ports scan_en]
+
+  # Hold in both modes: sized cells are faster, so the hold slack of their paths can fall. Repair runs
+  # only where hold misses, since the repair also pads ends that meet hold narrowly, and such pads on
+  # the DRAM read data inputs cost those paths 3 ps of setup.
+  set hold_slack [worst_slack -min]
+  puts [format "eco round %d hold: worst %.1f ps at FF in both modes" $round $hold_slack]
+  if {$hold_slack < 0} {
+    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 1
+    set_dont_use $delay_cells
+  }
+
+  # Only the new and changed cells are placed again; the others are locked where they stand.
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master in $fillers} {
+      continue
+    }
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne $master} {
+      incr changed_cells
+    } elseif {[$inst getPlacementStatus] ni {FIXED LOCKED FIRM}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]} {
+      $inst setPlacementStatus [lindex [dict get $cells_before $name] 3]
+    }
+  }
+  check_placement
+
+  # Nets whose pins changed, or whose cells moved or changed size, lose their wires and are routed
+  # again.
+  lassign [layout_state] cells_after nets_after
+  set touched {}
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  dict for {name state} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco round $round: $changed_cells cells changed or new, $upsized clock drivers upsized,\
+    [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  check_routes $build/eco_drc.rpt
+  set handle [open $build/eco_drc.rpt]
+  set violations [regexp -all {violation type} [read $handle]]
+  close $handle
+  puts "eco round $round routed: $violations router violations"
+  if {$violations} {
+    error "eco round $round left $violations router violations"
+  }
+
+  extract_for_timing $platform/rcx_patterns.rules
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [worst_slack -max]
+  unset_case_analysis [get_ports scan_en]
+  puts [format "eco round %d setup: worst %.1f ps at SS in the functional mode" $round $setup]
+  return $setup
+}
+
+extract_for_timing $platform/rcx_patterns.rules
+report_top_stage eco_before $corners
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Rounds go on while the flow's extraction reads the functional setup under 5 ps: sign-off's read a
+# few picoseconds better on the same paths in run D, and a route again costs each round some of what
+# its sizing gained.
+for {set round 1} {$round <= 3} {incr round} {
+  if {[eco_round $round] >= 5} {
+    break
+  }
+}
+
+filler_placement $fillers
+global_connect
+check_placement
+
+# The database and DEF are written ahead of extraction, as in the final stage.
+write_db $build/eco.odb
+write_def $build/eco.def
+
+extract_for_timing $platform/rcx_patterns.rules
+set_case_analysis 0 [get_ports scan_en]
+report_top_stage eco_func $corners
