@@ -209,10 +209,14 @@ include flow/horsefly_ecc.mk
 include scripts/checks.mk
 
 # Whole sign-off from a clean checkout: both levels to GDS and hand-off views, the sign-off command at
-# each level, then the project's own checks. The top's run needs the slice's run to have passed.
+# each level, then the project's own checks. The top's run needs the slice's run to have passed. A
+# failed sign-off run does not stop the steps after it; the target fails at the end if any step did.
 signoff:
 	$(MAKE) LEVEL=ecc_slice final views
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
-	$(MAKE) top-views
-	$(MAKE) checks
+	@status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) top-views || status=1; \
+	$(MAKE) checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a step failed (see above)"; fi; \
+	exit $$status
