@@ -85,18 +85,20 @@ by their plusarg (``+test=NAME``).
        24% of cell area.
      - serious
      - Utilization counts standard cells plus macros over the core on the
-       routed slice. The slice grows to about 136 x 136 um and the die to
-       about 598 x 298 um.
-     - The floorplan check on the placed and routed slice, and the outline
-       set at RTL freeze from the first full pass
+       routed slice. The slice core is 132.73 x 132.84 um and the die
+       613.44 x 306.72 um, derived at RTL freeze from the routed slice.
+     - Sign-off's utilization figure on the routed slice (52.07% in run D of
+       the first pass), ``make utilization``, and the derivation in the
+       specification (Area and utilization)
    * - R8
      - The ECO adds one XOR2 at the array output, 46 to 58 ps at SS with
        derate, which is more than the 40 ps reserve.
      - minor
      - At least 60 ps of setup slack is kept on the array output registers
        in the base revision.
-     - Routed timing of those registers in the run records, and the ECO's
-       sign-off
+     - Routed timing of those registers in the slice's final stage (+214.9
+       ps at SS in run D of the first pass); the functional ECO's sign-off
+       is still to come
    * - R9
      - A read accepted at edge e uses the matrix at e+3. A matrix commit in
        the slot at e+3 writes instead, and the read's check bits are wrong.
@@ -127,13 +129,15 @@ by their plusarg (``+test=NAME``).
      - minor
      - 2.0% for the top and 1.0% for each slice. The top is fed at bump
        points 40 um apart on M9.
-     - Sign-off's ``ir`` check at both levels
+     - Sign-off's ``ir`` check at both levels (run D of the first pass:
+       slice 0.17%, top 1.29%)
    * - R13
      - Registered readies need three cross-die paths in one cycle. If each
        input first lands in a register near its pin, they act a cycle late.
      - minor
      - The three paths are named in the specification with their budgets.
-     - Placed timing of those paths in the first run record
+     - Placed and final timing of those paths in the top's first-pass
+       record (run D final: +68.3 ps or more on all three)
    * - R14
      - The locked ``cells`` figure was read as a ceiling that cannot exceed
        1.5 times the estimate.
@@ -191,4 +195,5 @@ by their plusarg (``+test=NAME``).
      - ``backpressure`` (random ``dram_wr_ready``, held low through a read
        burst, every line checked against the reference model, and
        ``dram_wr_data`` checked unchanged while ``dram_wr_valid`` is low);
-       setup at SS in the top's sign-off run C
+       setup at SS in the top's sign-off runs C and D, where no queue
+       endpoint misses

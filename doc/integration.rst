@@ -1,11 +1,12 @@
 Horsefly-ECC integration notes
 ==============================
 
-Horsefly-ECC (``horsefly_ecc``) is a hard block of about 598 x 298 um (the outline is set at RTL freeze) that
-abuts the compute unit on its north edge and the DRAM controller data paths of
-four pseudo-channels on its south edge. These notes cover what the chip must
-provide around it. The ports, formats and registers are specified in
-*Horsefly-ECC interface*, and the design in *Horsefly-ECC specification*.
+Horsefly-ECC (``horsefly_ecc``) is a hard block of 613.44 x 306.72 um (188,154
+um2, the outline set at RTL freeze) that abuts the compute unit on its north
+edge and the DRAM controller data paths of four pseudo-channels on its south
+edge. These notes cover what the chip must provide around it. The ports,
+formats and registers are specified in *Horsefly-ECC interface*, and the
+design in *Horsefly-ECC specification*.
 
 Clocks and resets
 -----------------

@@ -9,7 +9,12 @@ data are checked against the same code. The block is built in ASAP7 for
 ``clk_core`` at 1.0 GHz as eight identical hardened slices (``ecc_slice``,
 instances ``u_slice_0`` to ``u_slice_7``) under one top level
 (``horsefly_ecc``), with 40 SRAM macros. The plan counted about 192,000
-cells, and the first synthesis about 131,000 (see "Area and utilization").
+cells, and the synthesis at RTL freeze 133,640 (see "Area and utilization").
+
+RTL freeze is declared at commit 99554d6: the RTL under ``rtl/`` as of that
+commit is the one that both levels were laid out and put through sign-off from (run D of the first pass).
+A later change to ``rtl/`` needs a reason from a sign-off report, a design
+review finding or a failing test, named in its commit message.
 
 What the ports and registers do is given in *Horsefly-ECC interface*. This
 document explains how the design does it and where its sizes and margins
@@ -543,24 +548,31 @@ reach the old estimate.
 The slice is sized from the synthesized netlist. Its 1,801 um2 of cells grow
 by about 115 um2 in the scan swap, 56 um2 of taps, about 110 um2 of placement
 repair and about 300 um2 of clock tree, hold buffers and routing repair, to
-about 2,380 um2. With the macros' 4 x 1,556 + 702 = 6,927 um2, a core of
-17,900 um2 gives 52%. We rounded it up to 498 rows of 2,490 sites, a core of
-134.46 um square (18,079 um2) and a die of 136.62 um square. The routed slice
-reads 50.7% (9,158 um2), which the floorplan check accepts within one point.
+about 2,380 um2. With the macros' 4 x 1,556 + 702 = 6,927 um2, a first core
+of 134.46 um square (18,079 um2) was built from that estimate. Its routed
+slice read 50.7%: 9,158 um2 of cells, taps and macros. The outline is now
+derived from that routed figure: 9,158 / 0.52 = 17,612 um2, rounded up to
+whole sites and rows, 2,458 sites of 0.054 um by 492 rows of 0.27 um, a core
+of 132.73 x 132.84 um (17,632 um2) inside a 1.08 um margin, and a die of
+134.892 x 135.0 um. The routed slice on this core reads 52.07% (9,181 um2,
+sign-off run D of ``runs/ecc_slice_first_pass.rst``).
 
-The top is sized from its synthesis: 26,567 cells of its own (12,762 flops),
-5,780 um2 after the scan swap, of which 3,883 um2 sit in the south band with
-the write queues. Slice origins step by 0.432 um in x and 8.64 um in y, so
-the slices' tracks land on the top's. The column pitch is 148.608 um, which
-leaves vertical channels of 11.988 um, and the row pitch 146.88 um, which
-leaves a horizontal channel of 10.26 um. The south band needs 3,883 um2 at
-60% over about 614 um, 10.5 um, plus 10% growth, rounded to 16.2 um of rows
-by the 8.64 um grid, and the north band 6.48 um. The die is then 1.08 +
-16.2 + 136.62 + 10.26 + 136.62 + 6.48 + 1.08 = 308.34 um high and twice that,
-616.68 um, wide (190,148 um2).
+The top is sized from its synthesis: 27,008 cells of its own (13,020 flops),
+most of them the port registers and write queues in the south band. Slice
+origins step by 0.432 um in x and 8.64 um in y, so the slices' tracks land on
+the top's. The column pitch is the largest step of that grid within the slice
+width plus 12 um, 146.88 um, which leaves vertical channels of 11.988 um; the
+row pitch likewise is 146.88 um, which leaves a horizontal channel of 11.88
+um. The south band needs about 3,900 um2 of cells at 60% over about 610 um,
+10.7 um, plus room for growth, rounded to 16.2 um by the 8.64 um grid from
+the 1.08 um margin; the north band holds the unit-side registers, about
+1,400 um2, in 24 rows (6.48 um). The die is then 1.08 + 16.2 + 135.0 + 11.88
++ 135.0 + 6.48 + 1.08 = 306.72 um high and twice that, 613.44 um, wide:
+188,154 um2. This die area is the goal for the block's outline from RTL
+freeze on.
 
-The planned sizes are therefore about 13,000 cells a slice and 26,500 at the
-top, about 131,000 in all, against the plan's 22,000, 16,000 and 192,000.
+The planned sizes are therefore about 13,000 cells a slice and 27,000 at the
+top, about 134,000 in all, against the plan's 22,000, 16,000 and 192,000.
 
 IR drop
 ~~~~~~~

@@ -1,5 +1,5 @@
-Slice outline at 52%: tried and taken back
-===========================================
+Slice outline at 52%
+====================
 
 The routed slice (core 134.46 um square) reads 50.7% utilization against the
 52% target, because the floorplan was sized from estimates of the clock tree
@@ -22,10 +22,31 @@ violations and its extraction refused the layout::
     [ERROR RCX-0577] 9 faults of the layout; no parasitics are kept.
 
 The same top flow on the 134.46 um slices routes with no violation (run B of
-the top's first pass). We had no time left to find which part of the top's
-floorplan, grid or pin scripts does not follow the new slice outline, so the
-flow is back at 134.46 um (commit cb31c94) and the utilization target stays
-open in ``signoff/pending``.
+the top's first pass), so the flow went back to 134.46 um for runs B and C.
+
+Third attempt: the top's core grid
+----------------------------------
+
+The router's violation report put all 22 markers of the second build on the
+west-edge pins of the slices in column 0, and the layout around them showed an
+M6 strap of VSS from the top's core grid ending 0.04 um from those pins. On
+the 134.46 um slices the strap had fallen elsewhere; on the 134.892 um slices
+the column pitch of 146.88 um put it against the pin edge. The top's core grid
+now stops a halo of 0.54 um short of each slice (``-halo`` of the slices'
+macro grid in ``flow/horsefly_ecc/pdn.tcl``), as far as the rows do. In a
+separate work tree on the RTL of 146e14e the top then routed with 0 violations
+and extracted without faults, and the flow moved to the smaller core (commit
+759fbba).
+
+Run D of the first pass (``make signoff`` from an empty build folder, RTL at
+99554d6) built both levels on it. The slice's whole sign-off run ended
+``SIGNOFF PASS``::
+
+    utilisation_pct 52.07   core 132.732 x 132.84 um   die 134.892 x 135.0 um
+    cell_area_um2 2,200     macro_area_um2 6,926.6     setup +77.0 ps at SS   hold +12.4 ps at FF
+    router_violations 0     drc, lvs, ir pass
+
+The top's results on it are in ``runs/horsefly_ecc_first_pass.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +59,11 @@ open in ``signoff/pending``.
      - 50.7%
      - all checks pass
      - 0 violations
-   * - 132.73 x 132.84 um
+   * - 132.73 x 132.84 um, full core grid
      - 52.1%
      - ``SIGNOFF PASS``
      - 21 to 25 violations, 9 shorts
+   * - 132.73 x 132.84 um, grid halo 0.54 um
+     - 52.07% (run D)
+     - ``SIGNOFF PASS`` (run D)
+     - 0 violations (run D)
