@@ -12,9 +12,10 @@ instances ``u_slice_0`` to ``u_slice_7``) under one top level
 cells, and the synthesis at RTL freeze 133,640 (see "Area and utilization").
 
 RTL freeze is declared at commit 99554d6: the RTL under ``rtl/`` as of that
-commit is the one that both levels were laid out and put through sign-off from (run D of the first pass).
-A later change to ``rtl/`` needs a reason from a sign-off report, a design
-review finding or a failing test, named in its commit message.
+commit is the one that both levels were laid out and put through sign-off from
+(run D of the first pass). A later change to ``rtl/`` needs a reason from a
+sign-off report, a design review finding or a failing test, named in its
+commit message.
 
 What the ports and registers do is given in *Horsefly-ECC interface*. This
 document explains how the design does it and where its sizes and margins
@@ -548,14 +549,14 @@ reach the old estimate.
 The slice is sized from the synthesized netlist. Its 1,801 um2 of cells grow
 by about 115 um2 in the scan swap, 56 um2 of taps, about 110 um2 of placement
 repair and about 300 um2 of clock tree, hold buffers and routing repair, to
-about 2,380 um2. With the macros' 4 x 1,556 + 702 = 6,927 um2, a first core
-of 134.46 um square (18,079 um2) was built from that estimate. Its routed
-slice read 50.7%: 9,158 um2 of cells, taps and macros. The outline is now
-derived from that routed figure: 9,158 / 0.52 = 17,612 um2, rounded up to
-whole sites and rows, 2,458 sites of 0.054 um by 492 rows of 0.27 um, a core
-of 132.73 x 132.84 um (17,632 um2) inside a 1.08 um margin, and a die of
-134.892 x 135.0 um. The routed slice on this core reads 52.07% (9,181 um2,
-sign-off run D of ``runs/ecc_slice_first_pass.rst``).
+about 2,380 um2. With the macros' 4 x 1,556 + 702 = 6,927 um2, a first core of
+134.46 um square (18,079 um2) was built from that estimate. Its routed slice
+read 50.7%: 9,158 um2 of cells, taps and macros. The outline is now derived
+from that routed figure: 9,158 / 0.52 = 17,612 um2, rounded up to whole sites
+and rows, 2,458 sites of 0.054 um by 492 rows of 0.27 um, a core of 132.73 x
+132.84 um (17,632 um2) inside a 1.08 um margin, and a die of 134.892 x 135.0
+um. The routed slice on this core reads 52.07% (9,181 um2, sign-off run D of
+the first pass, ``runs/ecc_slice_outline.rst``).
 
 The top is sized from its synthesis: 27,008 cells of its own (13,020 flops),
 most of them the port registers and write queues in the south band. Slice
