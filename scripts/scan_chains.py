@@ -300,6 +300,8 @@ def flatten(modules, top, flat, prefix="", port_bits=None):
 INVERTERS = re.compile(r"^(INV|CKINV)")
 BUFFERS = re.compile(r"^(BUF|HB)")
 SCAN_FLOP = re.compile(r"^SDF")
+# gates that the scan enable opens in shift mode: an AND or NAND whose other inputs all carry scan_en
+ENABLE_GATES = re.compile(r"^N?AND\d")
 PLAIN_FLOP = re.compile(r"^DFF")
 
 
@@ -350,6 +352,26 @@ def trace(args):
         for bit in top.bits(port):
             port_of.setdefault(flat.find(bit), []).append(bit)
 
+    # nets that carry scan_en through buffers
+    scan_en_nets = set()
+    pending = [flat.find(bit) for bit in top.bits(args.scan_en)] if args.scan_en in top.ranges else []
+    while pending:
+        net = pending.pop()
+        if net in scan_en_nets:
+            continue
+        scan_en_nets.add(net)
+        for master, name, pin in loads.get(net, []):
+            if BUFFERS.match(master):
+                next_net = outputs.get((name, "Y"))
+                if next_net is not None:
+                    pending.append(next_net)
+
+    def opened_by_scan_en(master, name, pin):
+        inputs = [pin_name for pin_name, way in directions[master].items() if way == "input" and pin_name != pin]
+        connections = cells[name][1]
+        nets = [flat.find(connections[other][0]) for other in inputs if other in connections]
+        return bool(nets) and len(nets) == len(inputs) and all(net in scan_en_nets for net in nets)
+
     def endpoints(net, inverters, seen):
         found = []
         if net in seen:
@@ -361,11 +383,13 @@ def trace(args):
         for master, name, pin in loads.get(net, []):
             if SCAN_FLOP.match(master) and pin == "SI":
                 found.append(("flop", name, inverters))
-            elif INVERTERS.match(master) or BUFFERS.match(master):
+            elif INVERTERS.match(master) or BUFFERS.match(master) or \
+                    (ENABLE_GATES.match(master) and opened_by_scan_en(master, name, pin)):
                 out_pins = [pin_name for pin_name, way in directions[master].items() if way == "output"]
                 next_net = outputs.get((name, out_pins[0]))
                 if next_net is not None:
-                    found += endpoints(next_net, inverters + bool(INVERTERS.match(master)), seen)
+                    inverting = INVERTERS.match(master) or master.startswith("NAND")
+                    found += endpoints(next_net, inverters + bool(inverting), seen)
         return found
 
     failures = []
