@@ -45,13 +45,19 @@ foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
 link_design $design
-set ::clock_tree_built 1
-read_sdc $sdc
+# Parasitics come before the constraints: the port budgets count from the register at the mean clock
+# arrival, which the constraints choose as they are read. Chosen without wires, that was a slice register
+# behind its write output gate, 30 ps later than the mean with wires.
 foreach spef $::env(FLAT_SPEF) {
   read_spef $spef
 }
 dict for {instance spef} $instance_spefs {
   read_spef -path $instance $spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+if {[info exists core_side]} {
+  puts "port budgets of clk_core count from [get_full_name [lindex $core_side end]]"
 }
 
 # slack
