@@ -96,6 +96,169 @@ proc upsize_slow_clock_drivers {} {
   return $changed
 }
 
+# Leaf balance of the top's clock tree
+# The tree stage balances each register group as a whole on estimated wires, so single leaves of a group
+# can come out far from it: on run E's routed top the leaves' mean arrivals at SS ran from 557 to 688 ps
+# around a median of 607 ps, and the flat clk_core skew read 138 ps against 100. Each round, a leaf
+# whose registers' mean arrival lies more than 12 ps before the median of all the top's registers gets
+# delay buffers in front of it, one for each 21 ps. One more than 20 ps after it sits at the end of a
+# long wire from its feeding buffer or gate copy, as the clock paths showed; its registers move to the
+# nearest leaf of the same gated clock (below). Hanging a late leaf on the net ahead of its feeding
+# cell was tried and overshot, to 527 ps at one leaf, with 63 ps of hold to repair; a size up for the
+# leaf and its feeding cell made the latest leaf later, 695 to 712 ps. The median stands for the
+# slices' registers, which the tree stage aimed the groups at.
+set delay_unit 21.0
+proc pin_arrival {iterm} {
+  return [clock_arrival_at [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] SS clk_core]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc eco_clock_buffer {name input x y} {
+  global block
+  set cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set inst [odb::dbInst_create $block $cell $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setDoNotTouch 1
+  return $net
+}
+# the clock gate that a clock net is behind, through buffers: its enable and test enable nets, or
+# "none" behind no gate
+proc gate_of {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list [[[$inst findITerm ENA] getNet] getName] [[[$inst findITerm SE] getNet] getName]]
+    }
+    if {![string match BUF* $master]} {
+      return none
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc balance_leaves {round {apply 1}} {
+  global block delay_unit buffer_sizes
+  set sinks [dict get [::clock_arrival::sinks clk_core] SS]
+  set times [lsort -real [dict values $sinks]]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  set leaves {}
+  dict for {pin time} $sinks {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+    if {$inst eq "NULL"} {
+      error "no database instance for [get_full_name $pin]"
+    }
+    set iterm [$inst findITerm CLK]
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match clock_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict lappend leaves [$inst getName] $time
+  }
+  set delayed 0
+  set moved 0
+  set late {}
+  set means {}
+  dict for {name list} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+    lappend means $mean
+    if {!$apply} {
+      continue
+    }
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    set feed [$input getNet]
+    set touch [$leaf isDoNotTouch]
+    $leaf setDoNotTouch 0
+    if {$mean < $median - 12} {
+      set count [expr {min(4, int(round(($median - $mean) / $delay_unit)))}]
+      if {$count > 0} {
+        lassign [$leaf getLocation] x y
+        $input disconnect
+        set net $feed
+        for {set i 0} {$i < $count} {incr i} {
+          set net [eco_clock_buffer clock_eco_${round}_${name}_$i $net $x $y]
+        }
+        $input connect $net
+        incr delayed $count
+      }
+    } elseif {$mean > $median + 20} {
+      lappend late $name
+    }
+    $leaf setDoNotTouch $touch
+  }
+  # A late leaf hangs at the end of a long wire from its feeding buffer or gate copy, as the clock
+  # paths showed: its registers move to the nearest leaf that is not late and that carries the same
+  # clock, behind the same gate enable and test enable or behind no gate, and the empty leaf goes.
+  foreach name $late {
+    set leaf [$block findInst $name]
+    set signature [gate_of [[$leaf findITerm A] getNet]]
+    lassign [$leaf getLocation] lx ly
+    set best ""
+    set best_distance 1e18
+    dict for {other list} $leaves {
+      if {$other eq $name || [lsearch -exact $late $other] >= 0} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+      if {abs($mean - $median) > 20} {
+        continue
+      }
+      set candidate [$block findInst $other]
+      if {[gate_of [[$candidate findITerm A] getNet]] ne $signature} {
+        continue
+      }
+      lassign [$candidate getLocation] x y
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $other
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set target [[[$block findInst $best] findITerm Y] getNet]
+    set output [[$leaf findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $target
+        incr moved
+      }
+    }
+    if {[llength [$output getITerms]] <= 1} {
+      $leaf setDoNotTouch 0
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $output
+    }
+  }
+  set means [lsort -real $means]
+  puts [format "eco round %s clock leaves: %d, means %.1f to %.1f ps around a median register arrival of %.1f ps at SS;\
+    %d delay buffers added, %d registers moved from late leaves" $round [llength $means] [lindex $means 0] \
+    [lindex $means end] $median $delayed $moved]
+  return [expr {$delayed + $moved}]
+}
+
 # One round: sizing on the extracted wires of the last route, legalization of the changed cells alone,
 # and the nets whose pins changed routed again. Returns the worst functional setup slack at SS on the
 # new extraction.
@@ -104,7 +267,8 @@ proc eco_round {round} {
   lassign [layout_state] cells_before nets_before
   global_route -start_incremental
 
-  # clock slew
+  # clock leaves, then clock slew
+  set ::leaf_changes [balance_leaves $round]
   set upsized [upsize_slow_clock_drivers]
 
   # setup in the functional mode, by sizing and threshold swaps
@@ -200,14 +364,15 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Rounds go on while the flow's extraction reads the functional setup under 5 ps: sign-off's read a
-# few picoseconds better on the same paths in run D, and a route again costs each round some of what
-# its sizing gained.
+# Rounds go on while the flow's extraction reads the functional setup under 5 ps, or the round moved
+# clock leaves: sign-off's setup read a few picoseconds better on the same paths in run D, and a route
+# again costs each round some of what its sizing gained.
 for {set round 1} {$round <= 3} {incr round} {
-  if {[eco_round $round] >= 5} {
+  if {[eco_round $round] >= 5 && $::leaf_changes == 0} {
     break
   }
 }
+balance_leaves final 0
 
 filler_placement $fillers
 global_connect
