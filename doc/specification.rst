@@ -309,8 +309,11 @@ lands in a register near its pin and every output leaves one.
 top's channels to the eight root gates and to the top's own leaves. Each slice
 builds its own tree from its clock pin. The skew limit holds across the
 hierarchy, with the 40 macro clock pins included, so the top's leaves are
-balanced to the slices' insertion delay. ``clk_reg`` serves only the register
-side at the west edge.
+balanced to the slices' insertion delay: each register group when the tree is
+built, and each leaf again on the routed top's extracted wires, where a leaf
+that runs early gets delay buffers and the registers of one that runs late
+move to the nearest leaf of the same gated clock. ``clk_reg`` serves only the
+register side at the west edge.
 
 Resets
 ------
