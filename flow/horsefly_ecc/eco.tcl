@@ -207,14 +207,15 @@ proc balance_leaves {round {apply 1}} {
     $leaf setDoNotTouch $touch
   }
   # A late leaf hangs at the end of a long wire from its feeding buffer or gate copy, as the clock
-  # paths showed: its registers move to the nearest leaf that is not late and that carries the same
-  # clock, behind the same gate enable and test enable or behind no gate, and the empty leaf goes.
+  # paths showed: each of its registers moves to the nearest leaf within 20 um that is not late and
+  # that carries the same clock, behind the same gate enable and test enable or behind no gate, and a
+  # leaf left empty goes. Without the 20 um bound four registers of channel 0 moved to leaves so far
+  # away that their clock pins saw 115 ps of slew at TT, against sign-off's 60 ps (run F).
+  set reach [ord::microns_to_dbu 20]
   foreach name $late {
     set leaf [$block findInst $name]
     set signature [gate_of [[$leaf findITerm A] getNet]]
-    lassign [$leaf getLocation] lx ly
-    set best ""
-    set best_distance 1e18
+    set candidates {}
     dict for {other list} $leaves {
       if {$other eq $name || [lsearch -exact $late $other] >= 0} {
         continue
@@ -224,25 +225,29 @@ proc balance_leaves {round {apply 1}} {
         continue
       }
       set candidate [$block findInst $other]
-      if {[gate_of [[$candidate findITerm A] getNet]] ne $signature} {
-        continue
-      }
-      lassign [$candidate getLocation] x y
-      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $other
+      if {[gate_of [[$candidate findITerm A] getNet]] eq $signature} {
+        lappend candidates $candidate
       }
     }
-    if {$best eq ""} {
-      continue
-    }
-    set target [[[$block findInst $best] findITerm Y] getNet]
     set output [[$leaf findITerm Y] getNet]
     foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] rx ry
+      set best NULL
+      set best_distance $reach
+      foreach candidate $candidates {
+        lassign [$candidate getLocation] x y
+        set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+        if {$distance <= $best_distance} {
+          set best_distance $distance
+          set best $candidate
+        }
+      }
+      if {$best ne "NULL"} {
         $iterm disconnect
-        $iterm connect $target
+        $iterm connect [[$best findITerm Y] getNet]
         incr moved
       }
     }
