@@ -338,3 +338,49 @@ Flat timing and skew on run B
 
 The setup miss and the skew at SS stay open in ``signoff/pending``. The scan,
 four-state, SLVT and idle-power figures above were not repeated on run B.
+
+Checks on run E
+---------------
+
+``make checks`` ran whole on run E of ``runs/horsefly_ecc_first_pass.rst``
+(slice outline 132.73 x 132.84 um, the top's ECO stage without the leaf
+balance)::
+
+   ecc_slice     FIGURE scan_chain_failures 0 limit 0 PASS
+   ecc_slice     FIGURE slvt_pct 0.3 limit 28 PASS
+   ecc_slice     FIGURE utilization_pct 52.1 target 52 tolerance 1 PASS
+   ecc_slice     FIGURE idle_power_pct 0.7 limit 15 PASS
+   horsefly_ecc  FIGURE scan_chain_failures 65 limit 0 FAIL
+   horsefly_ecc  FIGURE slvt_pct 5.6 limit 28 PASS
+   horsefly_ecc  FIGURE unknown_control_samples 0 limit 0 PASS     (RTL and netlists)
+   horsefly_ecc  FIGURE idle_power_pct 5.0 limit 15 PASS
+   flat          FIGURE flat_setup_slack_func_ss_ps -21.0 limit 0 FAIL
+   flat          FIGURE clk_core_skew_ss_ps 138.3 limit 100 FAIL
+   flat          FIGURE clk_core_skew_ff_ps 114.6 limit 100 FAIL
+   flat          hold 28.3 ps (SS) and 7.3 ps (FF); shift mode setup 5,438.3 ps, hold 7.3 ps
+
+The slice's utilization, 52.1% (2,200 um2 of cells, 55 um2 of taps and
+6,926.6 um2 of macros in a core of 17,632 um2), meets the 52% target.
+
+Scan shift on the top: all 32 slice chains failed in the tracer, which found
+no flop behind ``scan_in[0..31]``, while the shift run saw each chain's
+stream come out after 395 bits, inverted, as on the slice. Since commit
+bb4b3ed the top gates the slices' chains with ``scan_en`` (an AND gate on
+each side), and the tracer followed buffers and inverters only. It now also
+passes an AND or NAND gate whose other inputs all carry ``scan_en``; the top
+then traces 64 chains, 25,660 flops, and ``FIGURE scan_chain_failures 0``.
+With one such gate's ``scan_en`` input tied high instead, the tracer fails
+again: ``chain 0: 0 scan loads after scan_in[0] (at 0 flops)``.
+
+Flat setup at SS: the port budgets count from the register at the mean clock
+arrival, which the constraints choose when they are read. The session read
+them before the parasitics, so the choice fell on a slice register behind its
+write output gate, whose late arrival at SS is 686 ps; the input paths into
+early top registers then missed by up to 21.0 ps (390 endpoints). The
+session now reads the parasitics first and names the register it counts
+from; on the same run the figure became +6.7 ps with 0 failing endpoints.
+
+The skew misses were real, and came from single leaves of the top's tree
+(``runs/horsefly_ecc_first_pass.rst``, run E). The leaf balance added to the
+ECO stage gave 54.6 ps at SS and 50.9 ps at FF on a trial of the same layout;
+run F is the whole run with it.

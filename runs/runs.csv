@@ -17,3 +17,19 @@ horsefly_ecc_first_pass_b,horsefly_ecc,cts,-302.5,-42291.5,7.6,,,158306,84,ebc05
 horsefly_ecc_first_pass_b,horsefly_ecc,global_route,-185.1,-4746.4,9.9,102,,159092,85,ebc058b
 horsefly_ecc_first_pass_b,horsefly_ecc,final,-132.0,-3044.3,12.6,,0,159316,85,ebc058b
 horsefly_ecc_first_pass_b,horsefly_ecc,signoff,-39.0,-2048,10.7,,0,159316,84.7,ebc058b
+horsefly_ecc_first_pass_c,horsefly_ecc,signoff,-0.98,,10.4,,0,,84.7,68d3052
+ecc_slice_first_pass_d,ecc_slice,place,116.3,0,,,,9047,51,cb55dd5
+ecc_slice_first_pass_d,ecc_slice,cts,55.2,0,10.0,,,9137,52,cb55dd5
+ecc_slice_first_pass_d,ecc_slice,global_route,70.5,0,10.1,1,,9172,52,cb55dd5
+ecc_slice_first_pass_d,ecc_slice,final,78.7,0,15.3,,0,9181,52,cb55dd5
+ecc_slice_first_pass_d,ecc_slice,signoff,77.0,0,12.4,,0,9181,52.07,cb55dd5
+horsefly_ecc_first_pass_d,horsefly_ecc,place,-151.6,-1328.3,,,,153322,82,cb55dd5
+horsefly_ecc_first_pass_d,horsefly_ecc,cts,-204.7,-5782.4,6.8,,,154693,83,cb55dd5
+horsefly_ecc_first_pass_d,horsefly_ecc,global_route,-165.4,-1428.7,10.7,2,,155557,84,cb55dd5
+horsefly_ecc_first_pass_d,horsefly_ecc,final,-104.7,-320.2,11.8,,0,155749,84,cb55dd5
+horsefly_ecc_first_pass_d,horsefly_ecc,signoff,-0.99,-1.1,7.6,,0,155750,83.7,cb55dd5
+horsefly_ecc_first_pass_e,horsefly_ecc,eco,6.3,0,11.8,,0,155758,84,a298f17
+horsefly_ecc_first_pass_e,horsefly_ecc,signoff,10.7,0,7.6,,0,155750,83.7,a298f17
+horsefly_ecc_first_pass_f,horsefly_ecc,eco,7.1,0,5.2,,0,155792,84,ddce5a3
+horsefly_ecc_first_pass_f,horsefly_ecc,signoff,8.6,0,5.5,,0,155792,83.7,ddce5a3
+horsefly_ecc_first_pass_g,horsefly_ecc,signoff,8.7,0,5.2,,0,155800,83.7,a69e12d

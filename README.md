@@ -11,43 +11,47 @@ a register port.
 
 The block is built in ASAP7 for `clk_core` at 1.0 GHz: eight identical
 hardened slices (`ecc_slice`, 5 SRAM macros each) under one top level
-(`horsefly_ecc`), 616.68 x 308.34 um.
+(`horsefly_ecc`), 613.44 x 306.72 um.
 
 <img src="runs/horsefly_ecc_routed.png" width="640" alt="routed top level: eight slices in two rows of four, port-register bands north and south">
 
 ## Status
 
-The slice is signed off: its whole sign-off run ends `SIGNOFF PASS` (28
-checks) at commit cb31c94, on the layout that the flow built at 7883c8e. The
-top level is routed and has been through the sign-off command, but it is not
-signed off: setup at SS misses by 39 ps, and its layout predates the last RTL
-change (0214b55). RTL freeze is not declared yet, the functional ECO has
-not been started, and no make target collects the top's own LEF and Liberty
-views yet (`doc/integration.rst`). The open items stand in `signoff/pending`
-with their figures.
+RTL freeze is declared at commit 99554d6 (`doc/specification.rst`, which also
+derives the outline and the die area of 188,154 um2). Later RTL changes need a
+reason from a sign-off report, a review finding or a failing test.
 
-Figures below are from the runs named in the last column; run B is the second
-routed top of `runs/horsefly_ecc_first_pass.rst` (top flow at ebc058b, RTL at
-bb4b3ed, slices of 134.46 um).
+The first full pass is done: `make signoff` builds both levels from an empty
+build folder to GDS and hand-off views, runs the sign-off command whole on the
+slice and then on the top, and then the project's own checks. The figures
+below are from its last run, run G (`make signoff` at a69e12d; the top's whole sign-off run repeated by `make signoff-top` on the same layout, because a CI run's sign-off was going on when `make signoff` reached it), recorded in
+`runs/horsefly_ecc_first_pass.rst`, `runs/checks.rst` and the report excerpts
+`runs/ecc_slice_signoff.txt` and `runs/horsefly_ecc_signoff.txt`.
+
+- The slice is signed off: `SIGNOFF PASS ecc_slice` (27 checks), in runs D to
+  G alike, on a core of 132.73 x 132.84 um at 52.07% utilization.
+- The top: signed off: `SIGNOFF PASS horsefly_ecc` (29 checks) on run G's layout, after a scripted ECO stage on the routed database (`top-eco`).
+- Open: the project's own flat `clk_core` skew check misses by 0.8 ps at SS and 6.6 ps at FF (three attempts, `runs/horsefly_ecc_first_pass.rst`). The functional ECO has not been started. The die area is
+  stated in the specification, but the locked limits hold no goal on
+  `die_area_um2` yet.
+
+Every open item stands in `signoff/pending` with its figure.
 
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice +118.9 ps; top -39.0 ps (143 endpoints, `dram_wr_ready` into the write queue head); flat -72.5 ps | slice sign-off cb31c94; top sign-off run B; `make flat-timing` on run B | slice met, top open |
-| hold at FF, 8 ps uncertainty | 0 ps | slice +13.1 ps; top +10.7 ps; flat +12.6 ps | as above | met |
-| `clk_reg` 100 MHz, modes func and shift | 0 ps | shift setup +3.74 ns (slice), +5.58 ns (flat); clk_reg +5.5 ns | as above | met |
-| port budgets: unit 400 ps, DRAM 550 ps, register 4.0 ns | SDC no easier | sign-off `sdc` passes at both levels | slice sign-off, top run B | met |
-| outline 2:1, channels at most 12 um | 2:1, 12 um | 616.68 x 308.34 um; channels 11.988 and 10.26 um | top run B | met |
-| slice utilization | 52% | 50.7% (52.1% on a smaller core that the top could not route) | slice sign-off; `runs/ecc_slice_outline.rst` | open |
-| layers: slice M1 to M6, top M1 to M7, M8 and M9 power | | sign-off `routing` top layers pass | both levels | met |
-| SLVT share | 28% | slice 0.3%, top 2.7% | `make slvt-share`, first routed top | met |
-| `clk_core` skew across the hierarchy | 100 ps | 103.8 ps at SS, 56.7 ps at FF; slice alone 24 ps, top's own registers 81 ps | `make clock-skew` on run B | open at SS |
-| standard-cell idle power against workload | 15% | 5.2% (top), 0.8% (slice) | `make idle-power`, first routed top | met |
-| static IR drop, 2.0% top and 1.0% slice | 2.0%, 1.0% | top 1.29% (VDD), 1.05% (VSS); slice 0.16% | top run B; slice sign-off | met |
-| throughput, sustained workload | 102.4 B/cycle | 121.54 B/cycle | bench `+test=workload +seed=1` | met |
-| latency, writes and reads | 8 cycles | 5 and 6, asserted every line | bench | met |
-| cells | plan 22,000 a slice, 16,000 top | synthesis 13,329 a slice, 26,752 top, 133,311 in all | sign-off `size` | planned sizes corrected in `doc/specification.rst` |
-| testbench, coverage, mutants | 90%; 26 of 30, 14 of 20 | all runs pass; coverage passes; mutants 30 of 30 and 19 of 20 at both levels | CI | met |
-| DRC, LVS | stock classes only | slice pass; top pass on run A (decks not rerun on run B) | slice sign-off; top run A | slice met, top to rerun |
+| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice +77.0 ps; top +8.7 ps; flat +4.7 ps | sign-off run G; `make flat-timing` run G | met |
+| hold at FF, 8 ps uncertainty | 0 ps | slice +12.4 ps; top +5.2 ps; flat +4.9 ps | run G | met |
+| `clk_reg` 100 MHz, modes func and shift | 0 ps | shift setup +5.47 ns (top), +5.44 ns flat | run G | met |
+| outline 2:1, channels at most 12 um | 2:1, 12 um | 613.44 x 306.72 um; channels 11.988 and 11.88 um | run G | met |
+| slice utilization | 52% | 52.07% (sign-off), 52.1% (`make utilization`) | run G | met |
+| SLVT share | 28% | slice 0.3%, top 5.6% | `make slvt-share`, run G | met |
+| `clk_core` skew across the hierarchy | 100 ps | 100.8 ps at SS, 106.6 ps at FF (flat); sign-off's own figure 106.3 ps passes | `make clock-skew`, run G | open |
+| standard-cell idle power against workload | 15% | top 5.1%, slice 0.7% | `make idle-power`, run G | met |
+| static IR drop, 2.0% top and 1.0% slice | 2.0%, 1.0% | top 1.29%, slice 0.17% | run G | met |
+| throughput, sustained workload | 102.4 B/cycle | 121.54 B/cycle | bench | met |
+| cells | plan corrected to 13,000 a slice, 27,000 top | synthesis 13,329 a slice, 27,000 top, 133,284 in all | sign-off `size` | met |
+| testbench, coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 100%, branches 98.5%; mutants 100% and 95% (one known survivor, `tb/README.rst`) | run G, CI | met |
+| DRC, LVS, gate simulation, scan shift, four-state power-up | | all pass at both levels | run G | met |
 | functional ECO | 200 cells a slice | not started | | open |
 
 Where the sign-off command cannot judge something, the project's own scripts
@@ -71,10 +75,14 @@ equivalence proof, and the early constraint check of both levels.
 rebuilds both levels from a clean checkout to GDS and hand-off views, runs the
 sign-off command on each level, then the project's own checks (scan shift,
 four-state power-up, flat timing and skew across the hierarchy, idle power,
-SLVT share, utilization). Single stages are `make synth | floorplan | place |
-cts | route | final | views LEVEL=ecc_slice` and `make top-synth | top-floorplan
-| top-place | top-cts | top-route | top-final`. Each stage is redone when the
-content of its inputs changes.
+SLVT share, utilization). A failed sign-off run does not stop the steps after
+it; the target fails at the end. Single stages are `make synth | floorplan |
+place | cts | route | final | views LEVEL=ecc_slice` and `make top-synth |
+top-floorplan | top-place | top-cts | top-route | top-eco | top-final |
+top-views`. `top-eco` is the scripted ECO on the routed top (setup and clock
+slew by sizing, clock leaf balance, then only the changed nets routed again).
+Each stage is redone when the content of its inputs changes. A whole run takes
+about 95 minutes on 15 cores, one sign-off run at a time.
 
 The project needs the machine's `signoff` command (its sign-off), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, OpenSTA, KLayout,
