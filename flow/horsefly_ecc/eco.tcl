@@ -152,6 +152,157 @@ proc gate_of {net} {
   }
 }
 
+# A clock buffer or gate copy of the tree that drives nothing any more goes, and so on up the tree;
+# the gates of the netlist stay.
+proc prune_feed {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![string match clock_* [$inst getName]]} {
+      return
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    set next [$input getNet]
+    puts "eco clock: [$inst getName] drives nothing and goes"
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# the net that a leaf's group driver drives, the input level of the group's mids and gate copies
+proc group_driver_net {leaf} {
+  set net [[$leaf findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match clock_*_driver [$inst getName]]} {
+      return $net
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# Late leaves fed anew
+# Registers of a late leaf that have no leaf of their clock within 20 um stay on it, and in run G these
+# set the flat clk_core skew: two root-enable registers of channel 2 sat on a leaf of the channel 1
+# group, whose mid hung 200 um from that group's driver (737 ps at SS against a median of 608 ps), and
+# a leaf of clock gate 39 lay 103 um from its gate copy, which the long wire made late for the other
+# leaf of that copy too (709 to 719 ps). Such a leaf keeps its place and its registers, and gets a new
+# mid beside it: a buffer, or behind a gate a copy of that gate, fed from the group driver net of the
+# nearest leaf that is on time, where the mids of that group take the clock. The old feed, if it then
+# drives nothing, goes. One leaf a feed each round, the latest first, since a leaf that shares its
+# feed with a rebuilt one can come back on time by the lighter load alone; no leaf is fed anew twice.
+set ::rebuilt_leaves {}
+proc rebuild_late_leaves {late leaves median round} {
+  global block
+  set order {}
+  foreach name $late {
+    if {[$block findInst $name] eq "NULL" || $name in $::rebuilt_leaves} {
+      continue
+    }
+    set list [dict get $leaves $name]
+    lappend order [list [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] $name]
+  }
+  set on_time {}
+  dict for {other list} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+    if {abs($mean - $median) <= 20 && $other ni $late} {
+      lappend on_time [$block findInst $other]
+    }
+  }
+  set feeds {}
+  set count 0
+  set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    lassign $entry mean name
+    set leaf [$block findInst $name]
+    set old_feed [[$leaf findITerm A] getNet]
+    set feed_driver [driver_of $old_feed]
+    set feed_cell [expr {$feed_driver eq "NULL" ? "" : [[$feed_driver getInst] getName]}]
+    if {$feed_cell in $feeds} {
+      puts [format "eco clock: late leaf %s (%.1f ps) shares its feed with a leaf fed anew; left this round" $name $mean]
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set signature [gate_of $old_feed]
+    set best NULL
+    set best_distance [ord::microns_to_dbu 100]
+    foreach candidate $on_time {
+      if {$signature eq "none" && [gate_of [[$candidate findITerm A] getNet]] ne "none"} {
+        continue
+      }
+      lassign [$candidate getLocation] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance <= $best_distance && [group_driver_net $candidate] ne "NULL"} {
+        set best_distance $distance
+        set best $candidate
+      }
+    }
+    if {$best eq "NULL"} {
+      puts [format "eco clock: late leaf %s (%.1f ps) has no leaf on time within 100 um; left" $name $mean]
+      continue
+    }
+    set source [group_driver_net $best]
+    set mid_name clock_eco_${round}_${name}_mid
+    if {$signature eq "none"} {
+      set mid [odb::dbInst_create $block $buffer_master $mid_name]
+      [$mid findITerm A] connect $source
+      set output [$mid findITerm Y]
+    } else {
+      lassign $signature enable test_enable
+      set mid [odb::dbInst_create $block $gate_master $mid_name]
+      [$mid findITerm ENA] connect [$block findNet $enable]
+      [$mid findITerm SE] connect [$block findNet $test_enable]
+      [$mid findITerm CLK] connect $source
+      set output [$mid findITerm GCLK]
+    }
+    set net [odb::dbNet_create $block ${mid_name}_net]
+    $net setSigType CLOCK
+    $output connect $net
+    $mid setLocation $x $y
+    $mid setPlacementStatus PLACED
+    $mid setDoNotTouch 1
+    set touch [$leaf isDoNotTouch]
+    $leaf setDoNotTouch 0
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $net
+    $leaf setDoNotTouch $touch
+    puts [format "eco clock: late leaf %s (%.1f ps, %s) fed anew by %s from %s, the driver net of leaf %s %.1f um away" \
+      $name $mean [expr {$signature eq "none" ? "free" : "gated"}] $mid_name [$source getName] [$best getName] \
+      [ord::dbu_to_microns $best_distance]]
+    lappend feeds $feed_cell
+    lappend ::rebuilt_leaves $name
+    prune_feed $old_feed
+    incr count
+  }
+  return $count
+}
+
 proc balance_leaves {round {apply 1}} {
   global block delay_unit buffer_sizes
   set sinks [dict get [::clock_arrival::sinks clk_core] SS]
@@ -252,16 +403,19 @@ proc balance_leaves {round {apply 1}} {
       }
     }
     if {[llength [$output getITerms]] <= 1} {
+      set feed [[$leaf findITerm A] getNet]
       $leaf setDoNotTouch 0
       odb::dbInst_destroy $leaf
       odb::dbNet_destroy $output
+      prune_feed $feed
     }
   }
+  set rebuilt [rebuild_late_leaves $late $leaves $median $round]
   set means [lsort -real $means]
   puts [format "eco round %s clock leaves: %d, means %.1f to %.1f ps around a median register arrival of %.1f ps at SS;\
-    %d delay buffers added, %d registers moved from late leaves" $round [llength $means] [lindex $means 0] \
-    [lindex $means end] $median $delayed $moved]
-  return [expr {$delayed + $moved}]
+    %d delay buffers added, %d registers moved from late leaves, %d late leaves fed anew" $round [llength $means] \
+    [lindex $means 0] [lindex $means end] $median $delayed $moved $rebuilt]
+  return [expr {$delayed + $moved + $rebuilt}]
 }
 
 # One round: sizing on the extracted wires of the last route, legalization of the changed cells alone,
