@@ -216,6 +216,24 @@ proc group_driver_net {leaf} {
 # nearest leaf that is on time, where the mids of that group take the clock. The old feed, if it then
 # drives nothing, goes. One leaf a feed each round, the latest first, since a leaf that shares its
 # feed with a rebuilt one can come back on time by the lighter load alone; no leaf is fed anew twice.
+# A gate copy beside a far leaf takes its enable through a buffer of its own beside the enable's
+# driver: on the shared net, the wire to the copy of gate 39 (100 um) loaded the enable's driver with
+# 30 fF against its 23 fF and slowed every enable pin of that gate to 364 ps against 320 ps.
+proc enable_branch {net name} {
+  global block
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return $net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] $name]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  return $branch
+}
+
 set ::rebuilt_leaves {}
 proc rebuild_late_leaves {late leaves median round} {
   global block
@@ -276,7 +294,7 @@ proc rebuild_late_leaves {late leaves median round} {
     } else {
       lassign $signature enable test_enable
       set mid [odb::dbInst_create $block $gate_master $mid_name]
-      [$mid findITerm ENA] connect [$block findNet $enable]
+      [$mid findITerm ENA] connect [enable_branch [$block findNet $enable] eco_${round}_${name}_enable]
       [$mid findITerm SE] connect [$block findNet $test_enable]
       [$mid findITerm CLK] connect $source
       set output [$mid findITerm GCLK]
