@@ -1,4 +1,5 @@
-# Top ECO on the routed database: the last setup and clock slew misses on extracted wires, by sizing
+# Top ECO on the routed database: clock leaf balance, and the last setup and clock slew misses on
+# extracted wires
 #
 # The route stage repairs with the flow's SDC, in which scan_en is free, so the scan outputs of the
 # slices, which shift at 1 GHz there, stay the worst clk_core paths and the repair gives up near them.
@@ -6,8 +7,9 @@
 # dram_rd_valid[1] into the enables of clock gate 30 missed setup at SS by 1 ps (8.5 ps on the flow's
 # own extraction), and the net from clock_channel_1_driver to its eight mid buffers reached 324 ps of
 # slew at SS against the cells' 320 ps. This stage mends such misses with the functional mode's case
-# analysis, by sizing and swapping cells alone, so that no buffer is added and no cell but the changed
-# ones moves; then it routes again only the nets whose pins changed.
+# analysis, by sizing and swapping cells; the only cells it adds are clock delay buffers, new mids
+# for late leaves and hold pads. Only new and changed cells are legalized, and only the nets whose
+# pins changed are routed again.
 set corners {SS FF}
 source flow/corners.tcl
 set views build/ecc_slice/views
