@@ -310,10 +310,13 @@ top's channels to the eight root gates and to the top's own leaves. Each slice
 builds its own tree from its clock pin. The skew limit holds across the
 hierarchy, with the 40 macro clock pins included, so the top's leaves are
 balanced to the slices' insertion delay: each register group when the tree is
-built, and each leaf again on the routed top's extracted wires, where a leaf
-that runs early gets delay buffers and the registers of one that runs late
-move to the nearest leaf of the same gated clock. ``clk_reg`` serves only the
-register side at the west edge.
+built, and each leaf again on the routed top's extracted wires. There a leaf
+that runs early gets delay buffers, and the registers of one that runs late
+move to a leaf of the same gated clock within 20 um. A late leaf whose
+registers have no such neighbour keeps its place and gets a new mid beside
+it (a buffer, or a copy of its clock gate), fed from the group driver net of
+the nearest leaf that is on time. ``clk_reg`` serves only the register side at
+the west edge.
 
 Resets
 ------
