@@ -384,3 +384,30 @@ The skew misses were real, and came from single leaves of the top's tree
 (``runs/horsefly_ecc_first_pass.rst``, run E). The leaf balance added to the
 ECO stage gave 54.6 ps at SS and 50.9 ps at FF on a trial of the same layout;
 run F is the whole run with it.
+
+Checks on run H
+---------------
+
+``make checks`` ran whole as the last step of run H (``make signoff`` at
+c7eeb83 from an empty build folder; ``runs/horsefly_ecc_first_pass.rst``),
+and every figure passed::
+
+   ecc_slice     FIGURE scan_chain_failures 0 limit 0 PASS
+   ecc_slice     FIGURE slvt_pct 0.3 limit 28 PASS
+   ecc_slice     FIGURE utilization_pct 52.1 target 52 tolerance 1 PASS
+   ecc_slice     FIGURE idle_power_pct 0.7 limit 15 PASS
+   horsefly_ecc  FIGURE scan_chain_failures 0 limit 0 PASS          (25660 scan flops in 64 chains)
+   horsefly_ecc  FIGURE slvt_pct 5.6 limit 28 PASS
+   horsefly_ecc  FIGURE unknown_control_samples 0 limit 0 PASS     (RTL and netlists)
+   horsefly_ecc  FIGURE idle_power_pct 5.1 limit 15 PASS
+   flat          FIGURE flat_setup_slack_func_ss_ps 0.4 limit 0 PASS
+   flat          FIGURE flat_hold_slack_func_ff_ps 5.2 limit 0 PASS
+   flat          FIGURE clk_core_skew_ss_ps 52.8 limit 100 PASS
+   flat          FIGURE clk_core_skew_ff_ps 49.4 limit 100 PASS
+   flat          hold 30.0 ps (SS); shift mode setup 5,438.8 ps (SS), hold 8.8 ps (FF); 0 unclocked registers
+
+The earliest sinks are ``u_channel_0.u_dram_queue.read_pointer[4]`` (637 ps
+at SS) and ``u_config.read_data[10]`` (350 ps at FF); the latest are registers
+of slice 1, ``g_lane[0].u_lane.dram_wr_data[46]`` (690 ps at SS) and
+``write_permutation_1[19]`` (400 ps at FF). The top's registers that set run
+G's figure now lie inside that span.

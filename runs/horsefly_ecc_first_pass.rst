@@ -333,3 +333,67 @@ but one: flat ``clk_core`` skew 100.8 ps at SS and 106.6 ps at FF against
 100 ps (pending). Flat setup +4.7 ps at SS, hold +4.9 ps at FF, scan shift 0
 failures at both levels, four-state 0 unknown samples, idle power 5.1% (top)
 and 0.7% (slice), SLVT 5.6% and 0.3%, slice utilization 52.1%.
+
+Run H: late leaves fed anew
+---------------------------
+
+In run G the flat skew was set by five registers. The two root-enable
+registers of channel 2 (737 ps at SS) sat on a leaf of the channel 1 group
+whose mid hung 200 um from that group's driver, and a leaf of clock gate 39
+lay 103 um from its gate copy, so the long wire made the copy's other leaf
+late as well (709 to 719 ps). Without them the latest sink was a slice
+register at 690 ps. No leaf of the same clock lay within 20 um of these
+registers, so the bounded move left them.
+
+The ECO stage now gives such a leaf a new mid beside it: a buffer, or behind
+a gate a copy of that gate, fed from the group driver net of the nearest
+leaf that is on time, where the mids of that group take the clock. The old
+feed goes once it drives nothing. One leaf a feed is done in each round, the
+latest first, because a sibling can come back on time once the far leaf is
+off its copy (gate 39's second leaf did). A first version took the new gate
+copy's enable from the shared net, and sign-off's timing group on the trial
+failed only on that net (30 fF on the enable's driver against 23.04 fF,
+364 ps on the gate's enable pins against 320 ps). A new copy now takes its
+enable through a buffer of its own beside the enable's driver (f112d6d).
+
+Run H is ``make signoff`` at c7eeb83 from an empty build folder. The ECO stage
+fed four late leaves anew in its first round and balanced the rest in three
+rounds. Both levels passed sign-off, and so did every one of the project's
+checks::
+
+   SIGNOFF PASS ecc_slice: 27 passed
+   SIGNOFF PASS horsefly_ecc: 29 passed
+   FIGURE clk_core_skew_ss_ps 52.8 limit 100 PASS
+   FIGURE clk_core_skew_ff_ps 49.4 limit 100 PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run G
+     - run H
+   * - top leaves at SS after the ECO
+     - 596 to 693 ps
+     - 596 to 625 ps
+   * - flat ``clk_core`` skew, SS and FF
+     - 100.8 ps, 106.6 ps
+     - 52.8 ps, 49.4 ps
+   * - sign-off's skew figure (top)
+     - 106.3 ps
+     - 43.8 ps
+   * - setup at SS, sign-off and flat
+     - +8.7 ps, +4.7 ps
+     - +8.1 ps, +0.4 ps
+   * - hold at FF, sign-off and flat
+     - +5.2 ps, +4.9 ps
+     - +5.5 ps, +5.2 ps
+   * - register clock slew at TT (sign-off)
+     - 42.7 ps
+     - 41.4 ps
+
+Flat setup at SS fell to +0.4 ps, still within its limit. Its worst paths run
+from ``dram_rd_data`` inputs through two or three hold pads (the clock tree
+stage's and one of the ECO's) into channel 1's read data registers, whose clock
+arrives at 568 ps there against the 659 ps that the input budget counts
+from. Which round of the ECO added the pads on these paths was not traced.
+The slice was the same as in runs D to G, with the same figures.

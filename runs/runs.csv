@@ -33,3 +33,5 @@ horsefly_ecc_first_pass_e,horsefly_ecc,signoff,10.7,0,7.6,,0,155750,83.7,a298f17
 horsefly_ecc_first_pass_f,horsefly_ecc,eco,7.1,0,5.2,,0,155792,84,ddce5a3
 horsefly_ecc_first_pass_f,horsefly_ecc,signoff,8.6,0,5.5,,0,155792,83.7,ddce5a3
 horsefly_ecc_first_pass_g,horsefly_ecc,signoff,8.7,0,5.2,,0,155800,83.7,a69e12d
+horsefly_ecc_first_pass_h,horsefly_ecc,eco,5.2,0,5.2,,0,155795,84,c7eeb83
+horsefly_ecc_first_pass_h,horsefly_ecc,signoff,8.1,0,5.5,,0,155795,83.7,c7eeb83

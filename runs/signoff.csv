@@ -21,16 +21,16 @@ horsefly_ecc,bench_idle_end_ns,14925.2
 horsefly_ecc,bench_idle_start_ns,9925.25
 horsefly_ecc,bench_workload_end_ns,23556.2
 horsefly_ecc,bench_workload_start_ns,19556.2
-horsefly_ecc,cell_area_um2,9762
+horsefly_ecc,cell_area_um2,9766.34
 horsefly_ecc,core_area_um2,186171
 horsefly_ecc,die_area_um2,188154
 horsefly_ecc,excepted_endpoints,328
 horsefly_ecc,exceptions,18
-horsefly_ecc,hold_slack_ns,0.005164
+horsefly_ecc,hold_slack_ns,0.005453
 horsefly_ecc,max_delays_ns,11
 horsefly_ecc,period_ns,1
-horsefly_ecc,power_mw,159.688
-horsefly_ecc,setup_slack_ns,0.008659
+horsefly_ecc,power_mw,159.704
+horsefly_ecc,setup_slack_ns,0.008083
 horsefly_ecc,synth_cells,27000
-horsefly_ecc,timed_endpoints,63012
-horsefly_ecc,wire_length_um,972442
+horsefly_ecc,timed_endpoints,63016
+horsefly_ecc,wire_length_um,972448
