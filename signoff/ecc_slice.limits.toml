@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_64x256 = 3.0, fakeram_256x64 = 2.0 }
+
+# Slice outline at RTL freeze: the routed slice at 52% utilization (134.892 x 135.0 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 18211

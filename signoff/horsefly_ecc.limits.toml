@@ -67,3 +67,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 102.4
+
+# Outline at RTL freeze: routed slices at 52% utilization, 12 um channels, the port bands, 2:1
+# (613.44 x 306.72 um in the specification's derivation)
+[[goal]]
+figure = "die_area_um2"
+max = 188155
