@@ -9,7 +9,8 @@ data are checked against the same code. The block is built in ASAP7 for
 ``clk_core`` at 1.0 GHz as eight identical hardened slices (``ecc_slice``,
 instances ``u_slice_0`` to ``u_slice_7``) under one top level
 (``horsefly_ecc``), with 40 SRAM macros. The plan counted about 192,000
-cells, and the synthesis at RTL freeze 133,640 (see "Area and utilization").
+cells, and the synthesis at RTL freeze 133,632 standard cells (see "Area and
+utilization").
 
 RTL freeze is declared at commit 99554d6: the RTL under ``rtl/`` as of that
 commit is the one that both levels were laid out and put through sign-off from
@@ -546,11 +547,12 @@ Area and utilization
 
 Utilization counts standard cells (taps included, fill and decap excluded)
 plus macros over the core area, on the routed slice, as the sign-off figure
-does. The plan estimated 22,000 cells a slice. The first synthesis gave 9,015
-cells with one check array a lane and 13,334 with two (flops 1,580, 1,801 um2
-of standard cells), so the sizing parameter is set to two and the planned
-size of a slice is corrected to about 13,000 cells. No logic was added to
-reach the old estimate.
+does. The plan estimated 22,000 cells a slice. The RTL at freeze synthesizes
+(``make synth``) to 9,014 cells with one check array a lane and 13,334 with
+two, the five SRAMs included (1,580 flops and 1,801 um2 of standard cells with
+two arrays). Sign-off counts 13,329 standard cells. The sizing parameter is
+set to two and the planned size of a slice is corrected to about 13,000
+cells. No logic was added to reach the old estimate.
 
 The slice is sized from the synthesized netlist. Its 1,801 um2 of cells grow
 by about 115 um2 in the scan swap, 56 um2 of taps, about 110 um2 of placement
@@ -564,7 +566,8 @@ and rows, 2,458 sites of 0.054 um by 492 rows of 0.27 um, a core of 132.73 x
 um. The routed slice on this core reads 52.07% (9,181 um2, sign-off run D of
 the first pass, ``runs/ecc_slice_outline.rst``).
 
-The top is sized from its synthesis: 27,008 cells of its own (13,020 flops),
+The top is sized from its synthesis: 27,008 cells of its own with the eight
+slices, 27,000 standard cells (13,020 flops),
 most of them the port registers and write queues in the south band. Slice
 origins step by 0.432 um in x and 8.64 um in y, so the slices' tracks land on
 the top's. The column pitch is the largest step of that grid within the slice
@@ -580,6 +583,8 @@ freeze on.
 
 The planned sizes are therefore about 13,000 cells a slice and 27,000 at the
 top, about 134,000 in all, against the plan's 22,000, 16,000 and 192,000.
+The synthesized standard cells are 8 x 13,329 + 27,000 = 133,632, sign-off's
+``synth_cells`` figures of run H.
 
 IR drop
 ~~~~~~~

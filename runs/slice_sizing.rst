@@ -27,3 +27,29 @@ SRAMs' 6,758 um2.
      - 1,580
      - 8,418
      - 1,660
+
+These figures come from a synthesis of the RTL at commit 254f3be with a
+synthesis script that was not committed then, so they cannot be rebuilt.
+The committed script (``make synth``) gives the same RTL, and the RTL at
+freeze (99554d6), which synthesizes identically, these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CHECK_ARRAYS``
+     - cells
+     - flops
+     - area (um2)
+   * - 1
+     - 9,014
+     - 1,548
+     - 8,043
+   * - 2
+     - 13,334
+     - 1,580
+     - 8,559
+
+Cells here include the five SRAMs. Sign-off's ``size`` check counts the
+standard cells only, 13,329 at two arrays a lane (``synth_cells``, run H of
+``runs/horsefly_ecc_first_pass.rst``). The planned size of a slice in the
+documents is about 13,000 cells.
