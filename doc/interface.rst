@@ -158,8 +158,8 @@ Region-map entry (64 bits):
      - reserved
      - ignored; write as zero
    * - ``[63]``
-     - reserved
-     - check inversion in a later revision; ignored in this one; write as zero
+     - ``invert``
+     - base revision: reserved and ignored, write as zero. ECO revision: 1 marks a region whose check bits are stored inverted (below)
 
 Matrix word (256 bits) of matrix macro m (0 to 3) at address v: bit ``64r+i``
 is ``H[4m+r][i]`` of variant v, for r = 0 to 3 and i = 0 to 63. Macro m holds
@@ -186,6 +186,16 @@ either way.
 
 The mapping is defined for every table content, so a bad table never produces
 an unknown value at an output.
+
+Check inversion (ECO revision only). In a region whose entry has bit 63 set,
+a write carries the inverted check bits (NOT of check bits 15 to 0) in
+logical symbols 8 and 9, and a read's syndrome is the computed check bits
+XORed with the received check bits and with all ones. A line written in a
+marked region therefore reads clean there, and a line of all zeros read from
+a marked region is poisoned, counted and logged. The entry is used as it
+stood at the transfer's region-map slot, as for the permutation and the
+variant. The base revision ignores the bit, so the same firmware tables
+serve both revisions as long as no region is marked.
 
 Latency and flow control
 ------------------------
