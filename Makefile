@@ -32,6 +32,9 @@ KLAYOUT ?= klayout
 
 # Whole sign-off runs use a fixed number of cores, so that they repeat exactly.
 SIGNOFF_CORES ?= 12
+# Sign-off compares its figures with runs/signoff.csv; SIGNOFF_FLAGS=--record renews them, and
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 # Layout runs after placement use 8 threads on these cores.
 LAYOUT_CPUS ?= 0-7
 PINNED := taskset -c $(LAYOUT_CPUS)
@@ -150,7 +153,7 @@ views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_
 signoff-slice:
 	$(MAKE) LEVEL=ecc_slice final
 	rm -rf build/signoff/ecc_slice
-	signoff run -j $(SIGNOFF_CORES) --record signoff/ecc_slice.toml
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/ecc_slice.toml
 
 # picture of the placed level
 runs/$(LEVEL)_placed.png: $(BUILD)/placed.odb flow/picture.tcl
@@ -205,18 +208,28 @@ clean:
 # top level
 include flow/horsefly_ecc.mk
 
+# ECO revision
+include flow/eco.mk
+
 # the project's own checks beside sign-off
 include scripts/checks.mk
 
-# Whole sign-off from a clean checkout: both levels to GDS and hand-off views, the sign-off command at
-# each level, then the project's own checks. The top's run needs the slice's run to have passed. A
-# failed sign-off run does not stop the steps after it; the target fails at the end if any step did.
+# Whole sign-off from a clean checkout: both revisions to GDS and hand-off views, the sign-off command
+# whole at each level (base slice, base top, ECO slice, ECO top), then the project's own checks of both
+# revisions and the hand-off folders. A top's run needs its slice's run to have passed. A failed step
+# does not stop the steps after it; the target fails at the end if any step did.
 signoff:
 	$(MAKE) LEVEL=ecc_slice final views
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) top-views || status=1; \
+	$(MAKE) eco-final eco-views eco-equivalence || status=1; \
+	$(MAKE) signoff-slice-eco || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
+	$(MAKE) eco-top-views || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks-eco || status=1; \
+	$(MAKE) handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed (see above)"; fi; \
 	exit $$status

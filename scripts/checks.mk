@@ -4,22 +4,26 @@
 
 include tools/simulation.mk
 
-CHECKS := build/checks
+CHECKS ?= build/checks
+DESIGN_DIR ?= designs
 CHECK_LEVEL ?= $(LEVEL)
 OPENROAD ?= openroad
 STA ?= sta
 CHECK_SECONDS ?= 3600
 MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
-SLICE_LEF := build/ecc_slice/views/ecc_slice.lef
+SLICE_BUILD ?= build/ecc_slice
+SLICE_LEF := $(SLICE_BUILD)/views/ecc_slice.lef
 
-netlists_ecc_slice := build/ecc_slice/final.v
-netlists_horsefly_ecc := build/horsefly_ecc/final.v build/ecc_slice/final.v
+netlists_ecc_slice := $(SLICE_BUILD)/final.v
+netlists_horsefly_ecc := build/horsefly_ecc/final.v $(SLICE_BUILD)/final.v
 CHECK_NETLISTS ?= $(netlists_$(CHECK_LEVEL))
-CHECK_DEF ?= build/$(CHECK_LEVEL)/final.def
+level_build_ecc_slice := $(SLICE_BUILD)
+level_build_horsefly_ecc := build/horsefly_ecc
+CHECK_DEF ?= $(level_build_$(CHECK_LEVEL))/final.def
 abstracts_horsefly_ecc := $(SLICE_LEF)
-slice_spefs_horsefly_ecc := $(foreach slice,0 1 2 3 4 5 6 7,u_slice_$(slice) build/ecc_slice/final.spef)
+slice_spefs_horsefly_ecc := $(foreach slice,0 1 2 3 4 5 6 7,u_slice_$(slice) $(SLICE_BUILD)/final.spef)
 
-.PHONY: checks scan-shift four-state-rtl four-state-netlist slvt-share utilization idle-power flat-timing clock-skew
+.PHONY: checks checks-eco scan-shift four-state-rtl four-state-netlist slvt-share utilization idle-power flat-timing clock-skew
 
 # $(call check,LOG,COMMAND): runs COMMAND into LOG and shows its figures; fails when COMMAND fails or
 # times out, when a figure fails, and when there is no figure
@@ -60,7 +64,7 @@ scan-shift: $(CELL_MODELS)
 	  $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLISTS)))
 
 # four-state power-up of the top, on the RTL and on the netlists of both levels
-TOP_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/horsefly_ecc.json'))['files']))")
+TOP_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_DIR)/horsefly_ecc.json'))['files']))")
 FOUR_STATE_NETLISTS ?= $(netlists_horsefly_ecc)
 
 four-state-rtl:
@@ -78,7 +82,7 @@ slvt-share:
 	  $(OPENROAD) -no_init -exit scripts/slvt_share.tcl)
 
 # utilization of the routed slice
-UTILIZATION_DEF ?= build/ecc_slice/final.def
+UTILIZATION_DEF ?= $(SLICE_BUILD)/final.def
 utilization:
 	$(call check,$(CHECKS)/utilization.log,env CHECK_DEF=$(UTILIZATION_DEF) $(OPENROAD) -no_init -exit scripts/utilization.tcl)
 
@@ -86,14 +90,14 @@ utilization:
 # its activity window only, then power at the typical corner with the level's parasitics. The design starts
 # from a random state in two states, as in sign-off's power check, because in four states the top's netlist
 # keeps unknowns from the register port's reset (runs/checks.rst).
-bench_json = python3 -c "import json; value = json.load(open('designs/$(1).json'))['bench']$(2); \
+bench_json = python3 -c "import json; value = json.load(open('$(DESIGN_DIR)/$(1).json'))['bench']$(2); \
   print(' '.join(value) if isinstance(value, list) else value)"
 POWER := $(CHECKS)/power_$(CHECK_LEVEL)
 power_bench_ecc_slice = rtl/ecc_clock_gate.sv $(shell $(call bench_json,ecc_slice,['files']))
 power_bench_horsefly_ecc = $(shell $(call bench_json,horsefly_ecc,['files']))
 power_scope_ecc_slice = horsefly_ecc_tb.$(shell $(call bench_json,ecc_slice,.get('instance')))
 power_scope_horsefly_ecc := horsefly_ecc_tb.dut
-POWER_SPEF ?= build/$(CHECK_LEVEL)/final.spef
+POWER_SPEF ?= $(level_build_$(CHECK_LEVEL))/final.spef
 power_runs := workload:+test=workload+seed=1 idle:+test=idle+seed=2
 power_sources = $(power_bench_$(CHECK_LEVEL)) $(CHECK_NETLISTS) $(MACRO_MODELS) $(CELL_MODELS)
 idle-power: $(CELL_MODELS)
@@ -124,7 +128,7 @@ idle-power: $(CELL_MODELS)
 # flat timing of both levels, each corner and mode in a session of its own; the functional sessions also
 # give the clk_core skew over every sink of both levels
 FLAT := $(CHECKS)/flat
-FLAT_NETLISTS ?= build/ecc_slice/final.v build/horsefly_ecc/final.v
+FLAT_NETLISTS ?= $(SLICE_BUILD)/final.v build/horsefly_ecc/final.v
 FLAT_SPEF ?= build/horsefly_ecc/final.spef
 flat_sessions := func_SS func_FF shift_SS shift_FF
 
@@ -132,7 +136,7 @@ flat-timing: $(addprefix flat-timing-,$(flat_sessions))
 clock-skew: flat-timing-func_SS flat-timing-func_FF
 
 flat-timing-%:
-	$(call present,$(FLAT_NETLISTS) $(FLAT_SPEF) build/ecc_slice/final.spef)
+	$(call present,$(FLAT_NETLISTS) $(FLAT_SPEF) $(SLICE_BUILD)/final.spef)
 	$(call check,$(FLAT)/$*.log,env FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_DESIGN=horsefly_ecc FLAT_REPORTS=$(FLAT) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEF="$(FLAT_SPEF)" \
 	  FLAT_INSTANCE_SPEFS="$(slice_spefs_horsefly_ecc)" $(STA) -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl)
@@ -142,3 +146,10 @@ checks_make := $(MAKE) -f Makefile $(if $(shell grep -s '^include scripts/checks
 checks:
 	$(checks_make) -k CHECK_LEVEL=ecc_slice scan-shift slvt-share utilization idle-power
 	$(checks_make) -k CHECK_LEVEL=horsefly_ecc scan-shift slvt-share four-state-rtl four-state-netlist idle-power flat-timing
+
+# the same checks on the ECO revision: the ECO slice under the base top, with the patched sources
+eco_checks := CHECKS=build/checks_eco DESIGN_DIR=build/eco/designs SLICE_BUILD=build/ecc_slice_eco
+checks-eco:
+	$(checks_make) -k CHECK_LEVEL=ecc_slice $(eco_checks) scan-shift slvt-share utilization idle-power
+	$(checks_make) -k CHECK_LEVEL=horsefly_ecc $(eco_checks) scan-shift slvt-share four-state-rtl four-state-netlist \
+	  idle-power flat-timing

@@ -3,7 +3,8 @@
 set corner [string toupper $::env(CORNER)]
 set corners [list $corner]
 source flow/corners.tcl
-set views build/ecc_slice/views
+# The ECO revision times the same top over the ECO slice's views.
+set views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/ecc_slice/views"}]
 read_lef $views/ecc_slice.lef
 read_liberty $views/ecc_slice_[string tolower $corner].lib
 read_db $build/final.odb
