@@ -438,6 +438,60 @@ proc balance_leaves {round {apply 1}} {
   return [expr {$delayed + $moved + $rebuilt}]
 }
 
+# Surplus hold pads
+# The tree stage pads the DRAM read data inputs against the clock it built then. Once the rounds below
+# have fed late leaves anew, the read data registers of channel 1 sit on time, and on run H's routed
+# top the pads on their inputs left 55 ps of hold at FF while setup at SS kept 7 ps on the top's own
+# timing and 0.4 ps flat. A pad goes when the path through it has less than 25 ps of functional setup slack at SS and
+# its hold slack at FF, in both modes, stays at least 10 ps without the pad's own delay.
+proc trim_hold_pads {round} {
+  global block
+  set pads 0
+  set thin {}
+  set_case_analysis 0 [get_ports scan_en]
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || ![string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr pads
+    if {[get_property [get_pins [$inst getName]/Y] slack_max] < 25.0} {
+      lappend thin [$inst getName]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+
+  set removed 0
+  foreach name $thin {
+    set output [get_pins $name/Y]
+    set input [get_pins $name/A]
+    set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+      [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {[get_property $output slack_min] - $delay < 10.0} {
+      continue
+    }
+    set pad [$block findInst $name]
+    set input_net [[$pad findITerm A] getNet]
+    set output_net [[$pad findITerm Y] getNet]
+    if {[llength [$output_net getBTerms]]} {
+      continue
+    }
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $pad} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $pad
+    if {[$output_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$output_net getWire]
+    }
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  puts "eco round $round hold pads: [llength $thin] of $pads on paths under 25 ps of setup, $removed removed"
+  return $removed
+}
+
 # One round: sizing on the extracted wires of the last route, legalization of the changed cells alone,
 # and the nets whose pins changed routed again. Returns the worst functional setup slack at SS on the
 # new extraction.
@@ -449,6 +503,7 @@ proc eco_round {round} {
   # clock leaves, then clock slew
   set ::leaf_changes [balance_leaves $round]
   set upsized [upsize_slow_clock_drivers]
+  trim_hold_pads $round
 
   # setup in the functional mode, by sizing and threshold swaps
   set_case_analysis 0 [get_ports scan_en]
