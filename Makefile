@@ -35,6 +35,10 @@ SIGNOFF_CORES ?= 12
 # Sign-off compares its figures with runs/signoff.csv; SIGNOFF_FLAGS=--record renews them, and
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
+# A whole sign-off run of a large level takes most of the machine's memory, so none starts while another
+# whole run goes on; runs with --only are small.
+no_other_signoff = @if pgrep -af "signoff[ ]run" | grep -qv -- "--only"; then \
+  echo "another whole sign-off run is going on; wait for it"; exit 1; fi
 # Layout runs after placement use 8 threads on these cores.
 LAYOUT_CPUS ?= 0-7
 PINNED := taskset -c $(LAYOUT_CPUS)
@@ -152,6 +156,7 @@ views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_
 # sign-off of the routed slice; one whole run at a time on the machine
 signoff-slice:
 	$(MAKE) LEVEL=ecc_slice final
+	$(no_other_signoff)
 	rm -rf build/signoff/ecc_slice
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/ecc_slice.toml
 
@@ -215,21 +220,30 @@ include flow/eco.mk
 include scripts/checks.mk
 
 # Whole sign-off from a clean checkout: both revisions to GDS and hand-off views, the sign-off command
-# whole at each level (base slice, base top, ECO slice, ECO top), then the project's own checks of both
-# revisions and the hand-off folders. A top's run needs its slice's run to have passed. A failed step
+# whole at each level (base slice, base top, ECO slice, ECO top), then the project's own checks of each
+# revision and its hand-off folders. A top's run needs its slice's run to have passed. A failed step
 # does not stop the steps after it; the target fails at the end if any step did.
-signoff:
-	$(MAKE) LEVEL=ecc_slice final views
-	@status=0; \
-	$(MAKE) signoff-slice || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) top-views || status=1; \
-	$(MAKE) eco-final eco-views eco-equivalence || status=1; \
-	$(MAKE) signoff-slice-eco || status=1; \
-	$(MAKE) signoff-top-eco || status=1; \
-	$(MAKE) eco-top-views || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) checks-eco || status=1; \
-	$(MAKE) handoff || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: a step failed (see above)"; fi; \
-	exit $$status
+.PHONY: signoff-base signoff-eco signoff-base-steps signoff-eco-steps
+signoff: signoff-base-steps signoff-eco-steps
+	@if [ -e build/signoff_failed ]; then echo "make signoff: a step failed (see above)"; exit 1; fi
+
+signoff-base signoff-eco: signoff-%: signoff-%-steps
+	@if [ -e build/signoff_failed ]; then echo "make $@: a step failed (see above)"; exit 1; fi
+
+signoff-base-steps:
+	@mkdir -p build && rm -f build/signoff_failed
+	$(MAKE) LEVEL=ecc_slice final views || touch build/signoff_failed
+	$(MAKE) signoff-slice || touch build/signoff_failed
+	$(MAKE) signoff-top || touch build/signoff_failed
+	$(MAKE) top-views || touch build/signoff_failed
+	$(MAKE) checks || touch build/signoff_failed
+	$(MAKE) handoff-base || touch build/signoff_failed
+
+signoff-eco-steps: $(if $(filter signoff,$(MAKECMDGOALS)),signoff-base-steps)
+	@mkdir -p build $(if $(filter signoff,$(MAKECMDGOALS)),,&& rm -f build/signoff_failed)
+	$(MAKE) eco-final eco-views eco-equivalence || touch build/signoff_failed
+	$(MAKE) signoff-slice-eco || touch build/signoff_failed
+	$(MAKE) signoff-top-eco || touch build/signoff_failed
+	$(MAKE) eco-top-views || touch build/signoff_failed
+	$(MAKE) checks-eco || touch build/signoff_failed
+	$(MAKE) handoff-eco || touch build/signoff_failed

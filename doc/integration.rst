@@ -62,37 +62,50 @@ traffic can run while the tables are loaded this way.
 Hand-off views
 --------------
 
-The views below are what the block hands over. ``make top-final`` builds
-the top's GDS (``build/horsefly_ecc/final.gds``, slices and SRAM macros
-merged in), its netlist (``final.v``) and parasitics (``final.spef``);
-``make top-views`` its abstract, a timing model at SS, TT and FF and the SPEF
-of each corner (``build/horsefly_ecc/views/``); and ``make views
-LEVEL=ecc_slice`` the same for the slice (``build/ecc_slice/views/``). Each
-timing model is written in a session with its corner alone, from a copy of
-the functional constraints without ``set_driving_cell``, with ``scan_en``
-free so that the shift paths stay in the model. The constraints are in
-``constraints/``. ``make signoff`` builds all of them.
+The block is handed over in two revisions. The base revision ignores bit 63
+of the region map. The ECO revision inverts the check bits in regions that
+bit 63 marks (*Horsefly-ECC interface*, "Encode and check"). Both have the
+same outline, pins, top-level netlist, placement and clock tree. Only the
+slice inside differs, by the cells that the ECO added.
+
+``make handoff`` collects both revisions after ``make signoff``, one folder a
+revision and level under ``build/handoff/`` (``base/ecc_slice``,
+``base/horsefly_ecc``, ``eco/ecc_slice``, ``eco/horsefly_ecc``). Nothing of it
+is committed, because every file is built. ``make signoff`` runs it last. Each
+folder holds:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the routed block with the slices and SRAM macros merged in
-   * - LEF
-     - abstract with pins, blockages on M1 to M9 and the M9 power pins
-   * - Liberty
-     - timing model at SS (0.63 V, 100 C), TT and FF
-   * - netlist
-     - Verilog of the top and the slice, with the ``ecc_slice`` hierarchy kept
-   * - SPEF
-     - parasitics of the top and of the slice
-   * - SDC
-     - one file a mode, ``func`` and ``shift``
+   * - ``LEVEL.gds``
+     - the routed level, the top with its slices and SRAM macros merged in
+   * - ``LEVEL.lef``
+     - abstract with pins and blockages (slice M1 to M6, top M1 to M7), and the top's M9 power pins
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing model at SS (0.63 V, 100 C), TT and FF, each written in a session with its corner alone
+   * - ``LEVEL.v``
+     - the routed netlist; the top's instantiates ``ecc_slice``
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics of the level's own wires at each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
+   * - ``signoff_report.json``, ``signoff_verdict.txt``
+     - the figures and the verdict of the level's whole sign-off run
+   * - ``idle_power.txt``
+     - the idle power against the workload, from the project's check
+   * - ``SHA256SUMS``
+     - hashes of the files above
 
-The SRAM views in the kit are typical-only, so figures on paths through the
-macros are estimates at the SS and FF corners. Sign-off times setup at SS and
+Each timing model is written from a copy of the functional constraints
+without ``set_driving_cell``, with ``scan_en`` free so that the shift paths
+stay in the model. The top's models of the two revisions differ only by the
+slice models under them.
+
+The SRAM views in the kit are typical-only, so every figure on a path through
+the macros (the array stage, the SRAM clock pins in the skew, and the macro
+power) is an estimate at the SS and FF corners. Sign-off times setup at SS and
 hold at SS and FF. The TT model is given for the chip's own estimates.
 
 Pins

@@ -140,12 +140,12 @@ eco-top-views: $(ECO_TOP)/views/horsefly_ecc.lef $(foreach corner,$(VIEW_CORNERS
 
 # sign-off of the ECO revision, each level in one whole run, one run on the machine at a time
 signoff-slice-eco: eco-final eco-views
-	@if pgrep -f "signoff[ ]run" > /dev/null; then echo "another sign-off run is going on; wait for it"; exit 1; fi
+	$(no_other_signoff)
 	rm -rf build/signoff/ecc_slice-eco
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/ecc_slice_eco.toml
 
 signoff-top-eco: eco-top
-	@if pgrep -f "signoff[ ]run" > /dev/null; then echo "another sign-off run is going on; wait for it"; exit 1; fi
+	$(no_other_signoff)
 	rm -rf build/signoff/horsefly_ecc-eco
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/horsefly_ecc_eco.toml
 

@@ -138,9 +138,9 @@ top-final: $(TOP_BUILD)/final.gds runs/$(TOP)_routed.png
 # Sign-off of the routed top, one whole run on the machine at a time. The slice's own whole run must
 # have passed on the same GDS for the check of the levels.
 signoff-top: top-final
-	@if pgrep -f "signoff[ ]run" > /dev/null; then echo "another sign-off run is going on; wait for it"; exit 1; fi
+	$(no_other_signoff)
 	rm -rf build/signoff/$(TOP)
-	signoff run -j $(SIGNOFF_CORES) --record signoff/$(TOP).toml
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(TOP).toml
 
 # hand-off views of the top: abstract and one timing model a corner, each corner in a session of its
 # own with the slices' model of that corner
