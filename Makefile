@@ -219,6 +219,9 @@ include flow/eco.mk
 # the project's own checks beside sign-off
 include scripts/checks.mk
 
+# bad inputs with which each own check must fail (make check-cases)
+include tests/cases/cases.mk
+
 # Whole sign-off from a clean checkout: both revisions to GDS and hand-off views, the sign-off command
 # whole at each level (base slice, base top, ECO slice, ECO top), then the project's own checks of each
 # revision and its hand-off folders. A top's run needs its slice's run to have passed. A failed step

@@ -277,39 +277,80 @@ channel 3 (earliest) to the unit read output of channel 0 (latest).
 Bad inputs
 ----------
 
-Each check was seen to fail on an input made bad on purpose, from copies in
-``build/checks/bad``.
+Each check must also fail on an input made bad on purpose. The first such
+trials were made on copies that were not kept, so they are now committed as
+cases in ``tests/cases`` (its README lists the damage of each). A case damages
+a copy of a built file under ``build/cases`` and runs one check on it with the
+check's results in the case's own folder, and ``make check-cases`` passes only
+when every check fails with its expected message. We ran
+``make -k -j2 check-cases`` at 72dd165 on the run H build (8 min), and all 13
+cases passed with these lines:
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - bad input
-     - result
-   * - ``scan-shift``
-     - slice ``final.v`` with ``SE`` of one flop of chain 1 tied low
-     - ``chain 1: 395 flops traced, no shifted bit came out``, 1 failure
-   * - ``scan-shift``
-     - slice ``final.v`` with the last flop of chain 0 renamed to a synchronizer's first stage
-     - ``ends on synchronizer first stage``, 1 failure
-   * - ``scan-shift``
-     - a statement the reader does not know, and a netlist that does not exist
-     - ``netlist not read``, and ``missing input``
-   * - ``four-state-netlist``
-     - top ``synth.v`` with the root gate enable of slice 0 tied low, resets as in the passing run above
-     - ``unit_rd_valid``, ``unit_rd_poison`` and ``dram_wr_valid`` of channel 0 unknown from 114 ns
-   * - ``slvt-share``
-     - slice ``final.def`` with every RVT cell made SLVT
-     - ``slvt_pct 99.9``, fail
-   * - ``utilization``
-     - a DEF that does not exist
-     - ``missing input``, no figure, fail
-   * - ``idle-power``
-     - the workload window's activity given as the idle window's
-     - ``idle_power_pct 100.0``, fail
-   * - ``flat-timing``
-     - the top's ``final.v`` before it was written
-     - ``missing input`` in all four sessions
+   * - case
+     - check
+     - printed
+   * - ``scan_enable_tied_low``
+     - ``scan-shift``, slice
+     - ``chain 1: 395 flops traced, no shifted bit came out (105 unknown samples)``
+   * - ``scan_ends_on_synchronizer``
+     - ``scan-shift``, slice
+     - ``chain 0: ends on synchronizer first stage read_data_in[3].sync_stage1``
+   * - ``scan_netlist_unreadable``
+     - ``scan-shift``, slice
+     - ``netlist not read: ...final.v:75563: unexpected character '~'``
+   * - ``scan_netlist_missing``
+     - ``scan-shift``, slice
+     - ``missing input: build/cases/scan_netlist_missing/final.v``
+   * - ``four_state_root_gate_off``
+     - ``four-state-netlist``
+     - ``unit_rd_valid unknown in 29986 samples from 14.0 ns``
+   * - ``four_state_rtl_no_reset``
+     - ``four-state-rtl``
+     - ``unit_rd_valid unknown in 29990 samples from 10.0 ns``
+   * - ``slvt_every_cell``
+     - ``slvt-share``, slice
+     - ``FIGURE slvt_pct 99.9 limit 28 FAIL``
+   * - ``utilization_core_grown``
+     - ``utilization``
+     - ``FIGURE utilization_pct 43.3 target 52 tolerance 1 FAIL``
+   * - ``utilization_def_missing``
+     - ``utilization``
+     - ``missing input: build/cases/utilization_def_missing/final.def``
+   * - ``idle_power_workload_activity``
+     - ``idle-power``, slice
+     - ``FIGURE idle_power_pct 100.0 limit 15 FAIL``
+   * - ``flat_setup_delay_chain``
+     - ``flat-timing-func_SS``
+     - ``FIGURE flat_setup_slack_func_ss_ps -882.8 limit 0 FAIL``
+   * - ``flat_netlist_missing``
+     - ``flat-timing-func_SS``
+     - ``missing input: build/cases/flat_netlist_missing/final.v``
+   * - ``clock_skew_late_slice``
+     - ``clock-skew``
+     - ``FIGURE clk_core_skew_ss_ps 754.5 limit 100 FAIL``
+
+With slice 0's root gate off, the valid, ready and poison outputs of channel 0
+are unknown from 14 or 15 ns on and ``reg_ack`` and ``reg_error`` from about
+1,160 ns. A register write at 1,605 ns then gets no ``reg_ack``, and the run
+ends at the watchdog after 30 us with 155,691 unknown samples. The
+delay chain in front of slice 0's clock moves its latest sink to 1,391.4 ps
+against 636.9 ps for the earliest, and setup and hold fail in the same session.
+
+We also ran every case with ``CASE_DAMAGE=no``, which plants undamaged copies.
+Every check then passed with the run H figures (``scan_chain_failures 0``,
+``unknown_control_samples 0``, ``slvt_pct 0.3``, ``utilization_pct 52.1``,
+``idle_power_pct 0.7``, setup slack 0.4 ps and skew 52.8 ps at SS), and every
+case reported ``FAIL, the check passed``. A recipe that cannot find what it
+damages stops its case: a trial case that aimed a delay chain at
+``u_root_gate_0.u_icg`` in the slice's netlist ended with ``the damage was not
+planted``.
+
+The shift-mode sessions of ``flat-timing`` and the FF session of
+``clock-skew`` have no case of their own, and ``idle-power`` has one at the
+slice level only.
 
 Not checked
 -----------
