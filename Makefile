@@ -224,8 +224,9 @@ include tests/cases/cases.mk
 
 # Whole sign-off from a clean checkout: both revisions to GDS and hand-off views, the sign-off command
 # whole at each level (base slice, base top, ECO slice, ECO top), then the project's own checks of each
-# revision and its hand-off folders. A top's run needs its slice's run to have passed. A failed step
-# does not stop the steps after it; the target fails at the end if any step did.
+# revision, the bad-input cases of those checks, and the hand-off folders. A top's run needs its
+# slice's run to have passed. A failed step does not stop the steps after it; the target fails at the
+# end if any step did.
 .PHONY: signoff-base signoff-eco signoff-base-steps signoff-eco-steps
 signoff: signoff-base-steps signoff-eco-steps
 	@if [ -e build/signoff_failed ]; then echo "make signoff: a step failed (see above)"; exit 1; fi
@@ -240,6 +241,7 @@ signoff-base-steps:
 	$(MAKE) signoff-top || touch build/signoff_failed
 	$(MAKE) top-views || touch build/signoff_failed
 	$(MAKE) checks || touch build/signoff_failed
+	$(MAKE) -j2 check-cases || touch build/signoff_failed
 	$(MAKE) handoff-base || touch build/signoff_failed
 
 signoff-eco-steps: $(if $(filter signoff,$(MAKECMDGOALS)),signoff-base-steps)
