@@ -35,3 +35,10 @@ horsefly_ecc_first_pass_f,horsefly_ecc,signoff,8.6,0,5.5,,0,155792,83.7,ddce5a3
 horsefly_ecc_first_pass_g,horsefly_ecc,signoff,8.7,0,5.2,,0,155800,83.7,a69e12d
 horsefly_ecc_first_pass_h,horsefly_ecc,eco,5.2,0,5.2,,0,155795,84,c7eeb83
 horsefly_ecc_first_pass_h,horsefly_ecc,signoff,8.1,0,5.5,,0,155795,83.7,c7eeb83
+horsefly_ecc_closure_i,horsefly_ecc,eco,9.9,0,7.2,,0,155703,84,db1611d
+horsefly_ecc_closure_i,horsefly_ecc,signoff_timing,9.9,0,7.5,,,155703,84,db1611d
+horsefly_ecc_closure_j,ecc_slice,signoff,77.0,0,12.4,,0,9181,52.07,72dd165
+horsefly_ecc_closure_j,horsefly_ecc,eco,9.9,0,7.2,,0,155703,84,72dd165
+horsefly_ecc_closure_j,horsefly_ecc,signoff,9.9,0,7.5,,0,155703,83.6,72dd165
+ecc_slice_eco_e1,ecc_slice,eco,78.7,0,15.3,,0,9193,52,7bede56
+ecc_slice_eco_e1,ecc_slice,signoff,76.9,0,13.2,,0,9193,52.14,7bede56
