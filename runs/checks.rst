@@ -452,3 +452,46 @@ at SS) and ``u_config.read_data[10]`` (350 ps at FF); the latest are registers
 of slice 1, ``g_lane[0].u_lane.dram_wr_data[46]`` (690 ps at SS) and
 ``write_permutation_1[19]`` (400 ps at FF). The top's registers that set run
 G's figure now lie inside that span.
+
+Checks on runs J and E1
+-----------------------
+
+``make checks`` ran whole in run J (the base revision after the top's
+hold-pad trim) and ``make checks-eco`` in run E1 (the ECO slice under the
+same top), both at the end of ``make signoff-base`` and ``make signoff-eco``
+(``runs/horsefly_ecc_closure.rst``, ``runs/ecc_slice_eco.rst``). Every figure
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run J (base)
+     - run E1 (ECO)
+   * - ``scan_chain_failures``, slice and top
+     - 0, 0
+     - 0, 0 (chain 2 of each slice 396 flops)
+   * - ``slvt_pct``, slice and top
+     - 0.3, 5.4
+     - 0.3, 5.4
+   * - ``utilization_pct``
+     - 52.1
+     - 52.1
+   * - ``idle_power_pct``, slice and top
+     - 0.7, 5.0
+     - 0.7, 4.9
+   * - ``unknown_control_samples``, RTL and netlists
+     - 0, 0
+     - 0, 0
+   * - ``flat_setup_slack_func_ss_ps``, ``flat_hold_slack_func_ff_ps``
+     - 5.5, 8.3
+     - 5.9, 8.3
+   * - ``clk_core_skew_ss_ps``, ``clk_core_skew_ff_ps``
+     - 54.0, 49.4
+     - 54.5, 49.4
+   * - shift setup and hold, SS and FF
+     - 5438.8 / 30.0, 5703.7 / 8.8
+     - 5438.8 / 30.0, 5703.7 / 8.8
+
+``make check-cases`` ran on run J's build afterwards, and all 13 cases
+failed their checks with the expected messages.

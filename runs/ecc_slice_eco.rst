@@ -106,7 +106,7 @@ Sign-off of the ECO slice::
 
 The ``[frozen]`` table holds ports, pins, pin order, outline, placement and
 the clock tree against the base's ``final.def``, with ``invert_1`` as the
-only new clock sink. The rest of the run is in ``runs/ecc_slice_signoff.txt``.
+only new clock sink. The rest of the run is in ``runs/eco_signoff.txt``.
 
 Not tried
 ---------
@@ -117,3 +117,59 @@ router never raised it on this slice, so that path has not run. The mutant
 draws of sign-off contain no mutant of the ECO's own logic; extra draws
 outside sign-off (seeds 2 to 5 on the slice) put one there, ``invert_1``
 stuck at 0 on one bit of the write XOR, and the new runs killed it.
+
+The ECO top in run E1
+---------------------
+
+The ECO top is the base top's database as it is (``final.def``, netlist,
+parasitics) over the ECO slice's LEF, Liberty and GDS. Only its GDS is merged
+again, and its timing views are written again over the ECO slice's views.
+Its whole sign-off run in E1 passed every check but ``frozen``::
+
+   ERROR frozen       0 of 1 items passed, 30 s
+           error run: frozen.start is the final layout itself
+   SIGNOFF FAIL horsefly_ecc-eco (not signed off): 28 passed; failed: frozen
+
+The table's start was the base top's ``final.def``, which is also the layout
+that the ECO configuration reads, and the check stops on a start that equals
+the final layout. A copy of the file stopped the same way, and the base top's
+database could not serve as start, since sign-off's layout tool reads an
+older database schema. The table now compares ports, netlist and clock tree
+against the base top's netlist ``final.v``. That check passed alone on run
+E1's build with 0 changes in each, and placement, pins and outline are the
+base's by construction, because the ECO top is timed, checked and streamed
+from the base's own DEF. The release run repeats the whole run on the new
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run E1)
+     - base top (run J)
+     - ECO top
+   * - setup at SS, hold at FF, sign-off
+     - +9.9, +7.5 ps
+     - +9.9, +7.5 ps
+   * - static IR drop
+     - 1.29%
+     - 1.30%
+   * - flat setup at SS, hold at FF
+     - +5.5, +8.3 ps
+     - +5.9, +8.3 ps
+   * - flat ``clk_core`` skew at SS, FF
+     - 54.0, 49.4 ps
+     - 54.5, 49.4 ps
+   * - idle power, top and slice
+     - 5.0%, 0.7%
+     - 4.9%, 0.7%
+   * - scan shift failures, four-state unknown samples
+     - 0, 0
+     - 0, 0 (chain 2 of each slice 396 flops)
+   * - SLVT share, top and slice
+     - 5.4%, 0.3%
+     - 5.4%, 0.3%
+
+The own checks of the ECO revision ran as ``make checks-eco`` in run E1, and
+all passed. The hand-off folders of both revisions were written
+(``build/handoff``); the ECO top's verdict there reads FAIL, from the run
+above.
