@@ -4,7 +4,8 @@ Horsefly-ECC design review
 The architecture was reviewed against the block implementation specification
 before design work began, and a second review of it found R15 and R16. R17
 came from the project's own four-state run, and R18 from the top's first
-sign-off run. Each
+sign-off run. The check inversion ECO was reviewed the same way before its
+release (R19 and R20), with its specification section and RTL patch. Each
 finding below has a failing case worked through the design, and the fix now
 in *Horsefly-ECC specification* or the reason for none. Bench runs are named
 by their plusarg (``+test=NAME``).
@@ -197,3 +198,26 @@ by their plusarg (``+test=NAME``).
        ``dram_wr_data`` checked unchanged while ``dram_wr_valid`` is low);
        setup at SS in the top's sign-off runs C and D, where no queue
        endpoint misses
+   * - R19
+     - The ECO section planned about 40 cells, which holds only with one check
+       array a lane. With two, each lane has 32 array output registers, so
+       the change takes 64 XOR gates, the register and a buffer tree for its
+       fanout of 64, and the section gave no count against the 200-cell limit.
+     - minor
+     - The ECO section gives the count of the built design: 64 XNOR2, one
+       register and nine buffers, 74 cells added and none moved.
+     - ``eco cells`` in the ECO stage's log and sign-off's ``cells_added``,
+       ``cells_moved`` and the ``eco_cells`` goal (``runs/ecc_slice_eco.rst``)
+   * - R20
+     - The syndrome register's input is the late array product XORed with
+       the early received check bits. An XOR added after that sum puts a
+       gate level on the read side's worst path, and the section quoted no
+       routed slack to show that the 60 ps reserve covers it with its wire.
+     - minor
+     - The ECO adds the XNOR at each register's D pin, on the late path, so
+       that only the 64 D nets are rewired. The section now quotes the
+       routed slack of the array output registers, +214.9 ps at SS before
+       the ECO and +155.6 ps after it. Folding the bit into the early input
+       instead was not needed.
+     - the ECO stage's timing report of the array output registers and
+       sign-off's ``slack`` on the ECO slice (``runs/ecc_slice_eco.rst``)

@@ -78,7 +78,7 @@ diff -ruN a/rtl/ecc_slice_lane.sv b/rtl/ecc_slice_lane.sv
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -619,13 +619,56 @@
+@@ -619,13 +619,62 @@
     * - latency
       - 5 cycles for writes and 6 for reads, against a limit of 8
  
@@ -139,8 +139,14 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +C(d) is the check bits of data d under the entry's variant. The plan carried
 +the bit for three stages with three flops. Writes and reads both need it only
 +at the S2 edge, and both read the region map at the same distance before
-+it, so one flop a slice does the work. The XOR adds one gate level between
-+the arrays and the S2 registers, which the base revision left 60 ps of setup
-+slack for. The change is made on the routed slice as an ECO, within 200 cells
-+added or moved a slice, with the macros, the top and both clock trees as
-+they are.
++it, so one flop a slice does the work.
++
++The change is made on the routed slice as an ECO, with the macros, the top
++and both clock trees as they are. With two check arrays a lane there are 64
++array output registers a slice, so it takes 64 XNOR gates, the register and
++nine buffers for its fanout of 64: 74 cells added and none moved, against a
++limit of 200. Each XNOR sits at its register's D pin, after the array and
++the received check bits, so that only the 64 D nets are rewired. That puts
++one gate level on the late path of the syndrome too, which the base
++revision's reserve covers: the array output registers had +214.9 ps of setup
++slack at SS on the routed base slice and keep +155.6 ps after the ECO.
