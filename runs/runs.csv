@@ -42,3 +42,7 @@ horsefly_ecc_closure_j,horsefly_ecc,eco,9.9,0,7.2,,0,155703,84,72dd165
 horsefly_ecc_closure_j,horsefly_ecc,signoff,9.9,0,7.5,,0,155703,83.6,72dd165
 ecc_slice_eco_e1,ecc_slice,eco,78.7,0,15.3,,0,9193,52,7bede56
 ecc_slice_eco_e1,ecc_slice,signoff,76.9,0,13.2,,0,9193,52.14,7bede56
+release_1_0,ecc_slice,signoff,77.0,0,12.4,,0,9181,52.07,cf535b9
+release_1_0,horsefly_ecc,signoff,9.9,0,7.5,,0,155703,83.6,cf535b9
+release_1_0,ecc_slice_eco,signoff,76.9,0,13.2,,0,9193,52.14,cf535b9
+release_1_0,horsefly_ecc_eco,signoff,9.9,0,7.5,,0,155703,83.6,cf535b9

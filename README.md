@@ -29,27 +29,26 @@ marks (`doc/interface.rst`). It is made as a script on the routed base slice,
 with its RTL and bench changes as patches in `eco/`, and the top is the base
 top over the ECO slice.
 
-The figures below come from runs J and E1 at 72dd165 and 7bede56, from an
-empty build folder: `make signoff-base` and then `make signoff-eco`, with
-`--record` (`runs/horsefly_ecc_closure.rst`, `runs/ecc_slice_eco.rst`,
-`runs/checks.rst`, report excerpts in `runs/*_signoff.txt`).
+**Release 1.0** is the commit tagged `v1.0`. Its figures come from
+one `make signoff SIGNOFF_FLAGS=--release` at cf535b9 from an empty build
+folder (`runs/release_1_0.rst`). The commits after cf535b9 change documents
+only. The same figures came first from runs J and E1 with `--record`
+(`runs/horsefly_ecc_closure.rst`, `runs/ecc_slice_eco.rst`, `runs/checks.rst`),
+and the release run repeated them exactly. Report excerpts are in
+`runs/*_signoff.txt`.
 
-- Base: `SIGNOFF PASS ecc_slice` (27 checks) and `SIGNOFF PASS horsefly_ecc`
-  (28 checks), with the outline goals.
-- ECO: `SIGNOFF PASS ecc_slice-eco` (28 checks, its `[frozen]` table and the
-  200-cell goal included), 74 cells added and none moved.
-- ECO top: 28 of its checks passed in run E1 and `frozen` stopped, because
-  its start was the base top's DEF, which is the ECO top's own layout file
-  (`frozen.start is the final layout itself`). The table now compares ports,
-  netlist and clock tree against the base top's netlist, and that check passed
-  alone (`--only frozen`). The whole run on the new table is the release run.
+- Base: `SIGNOFF PASS ecc_slice` (29 checks) and `SIGNOFF PASS horsefly_ecc`
+  (30 checks), with the outline goals, at the release bars.
+- ECO: `SIGNOFF PASS ecc_slice-eco` (30 checks, its `[frozen]` table and the
+  200-cell goal included), 74 cells added and none moved, and
+  `SIGNOFF PASS horsefly_ecc-eco` (31 checks).
 - Every one of the project's own checks passes on both revisions, and each
   fails on its committed bad input (`make check-cases`).
-
-Open: release 1.0 waits for one `make signoff SIGNOFF_FLAGS=--release` from
-an empty build folder with every level passing. At the ECO top, sign-off's
-frozen check compares ports, netlist and clock tree only, and placement, pins
-and outline rest on the ECO top reading the base top's own DEF (above).
+- Not judged by sign-off: at the ECO top, its frozen check compares ports,
+  netlist and clock tree against the base top's netlist. Placement, pins and
+  outline are the base's by construction, because the ECO top's sign-off
+  reads the base top's own DEF, and a start equal to the layout is refused
+  (`runs/ecc_slice_eco.rst`).
 
 `signoff/pending` is empty.
 
@@ -113,8 +112,8 @@ eco-synth | slice-eco | eco-final | eco-views | eco-equivalence | eco-top |
 eco-top-views`. `top-eco` is the scripted ECO on the routed top (setup and
 clock slew by sizing, clock leaf balance, new mids for far late leaves,
 surplus hold pads trimmed, then only the changed nets routed again). Each
-stage is redone when the content of its inputs changes. Runs J and E1 took
-79 and 90 minutes on 15 cores, one whole sign-off run at a time.
+stage is redone when the content of its inputs changes. The release run took
+179 minutes on 15 cores, one whole sign-off run at a time.
 
 The project needs the machine's `signoff` command (its sign-off), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, OpenSTA, KLayout,
