@@ -50,3 +50,9 @@ proc check_routes {{report ""}} {
 proc check_routed_wiring {} {
   check_wiring
 }
+
+# Routing layers for a few nets (a range such as M2-M4), which the routers and repairs keep to; nets
+# behind buffers added later take the range over.
+proc keep_nets_on_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
