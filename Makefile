@@ -77,7 +77,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 floorplan: $(BUILD)/floorplan.odb
 
 # placement: scan chains, timing-driven global placement, repair, detailed placement
-$(BUILD)/place.stamp: $(BUILD)/floorplan.odb $(SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/eco_room.tcl \
+$(BUILD)/place.stamp: $(BUILD)/floorplan.odb $(SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/eco_room.tcl flow/spares.tcl flow/slice_spares.tcl \
     flow/report.tcl tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(LAYOUT_ENV))
 

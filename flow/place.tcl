@@ -28,6 +28,7 @@ buffer_ports
 # placement
 source flow/eco_room.tcl
 global_placement -timing_driven -density 0.5
+source flow/slice_spares.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement

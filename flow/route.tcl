@@ -10,6 +10,16 @@ set_wire_rc -clock -layer M5
 source flow/dont_use.tcl
 source flow/eco_room.tcl
 
+# Nets of the metal-only ECO
+# The ECO revision reroutes the nets at the array output registers' D pins and drops the inversion
+# island's tie nets with M5 and above held as they are, so those nets keep to M2 to M4 here already.
+set eco_nets [get_nets -of_objects [get_pins -hierarchical {*u_lane.check_2*/D *u_lane.syndrome_2*/D}]]
+set eco_ties [get_nets spare_invert_tie_*]
+if {[llength $eco_nets] != 64 || ![llength $eco_ties]} {
+  error "expected the 64 array output nets and the inversion island's ties"
+}
+keep_nets_on_layers M2-M4 [concat $eco_nets $eco_ties]
+
 # global route
 # The platform's own adjustment of 0.25 on every layer; the top routes over the slice on M7 only.
 set_routing_layers -signal M2-M6 -clock M4-M6
