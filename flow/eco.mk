@@ -47,15 +47,27 @@ $(ECO_SLICE)/synth.v: $(ECO_SLICE)/synth.stamp
 
 eco-synth: $(ECO_SLICE)/synth.v
 
-# the ECO on the routed base slice
-$(ECO_SLICE)/eco.stamp: build/ecc_slice/routed.odb $(ECO_SLICE_SDC) flow/ecc_slice_eco.tcl flow/setup.tcl \
-    $(CORNER_SCRIPTS) tools/tools.mk tools/layout.tcl FORCE
+# the ECO on the routed spared base slice, metal only: the netlist edit, a scratch route of the
+# changed nets with every other wire held, their wiring spliced into the edited DEF, and the check of
+# the result against the base
+ECO_SLICE_SCRIPTS := flow/ecc_slice_eco.tcl flow/eco_route_held.tcl flow/ecc_slice_eco_check.tcl flow/eco_layers.tcl \
+  scripts/splice_nets.py flow/setup.tcl
+
+$(ECO_SLICE)/eco.stamp: build/ecc_slice/routed.odb $(ECO_SLICE_SDC) $(ECO_SLICE_SCRIPTS) $(CORNER_SCRIPTS) \
+    tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(ECO_SLICE_ENV))
 
 $(ECO_SLICE)/routed.odb: $(ECO_SLICE)/eco.stamp
-	$(ECO_SLICE_ENV) $(PINNED) $(call layout,flow/ecc_slice_eco.tcl) > $(ECO_SLICE)/eco.log 2>&1 \
+	$(ECO_SLICE_ENV) $(PINNED) $(call layout,flow/ecc_slice_eco.tcl) > $(ECO_SLICE)/eco_edit.log 2>&1 \
+	  || { tail -30 $(ECO_SLICE)/eco_edit.log; exit 1; }
+	$(ECO_SLICE_ENV) $(PINNED) $(call layout,flow/eco_route_held.tcl) > $(ECO_SLICE)/eco_route.log 2>&1 \
+	  || { tail -30 $(ECO_SLICE)/eco_route.log; exit 1; }
+	python3 scripts/splice_nets.py $(ECO_SLICE)/patched.def $(ECO_SLICE)/eco_routes.def $(ECO_SLICE)/eco_nets.txt \
+	  $(ECO_SLICE)/routed_spliced.def
+	$(ECO_SLICE_ENV) $(PINNED) $(call layout,flow/ecc_slice_eco_check.tcl) > $(ECO_SLICE)/eco.log 2>&1 \
 	  || { tail -30 $(ECO_SLICE)/eco.log; exit 1; }
-	sed -n '/^eco cells/,$$p' $(ECO_SLICE)/eco.log | grep -v '^wrote\|^$$\|^Group\|^---'
+	grep '^eco ' $(ECO_SLICE)/eco_edit.log $(ECO_SLICE)/eco_route.log
+	sed -n '/^eco cells/,/^eco timing/p' $(ECO_SLICE)/eco.log
 
 slice-eco: $(ECO_SLICE)/routed.odb
 
@@ -108,12 +120,21 @@ ECO_TOP_ENV := DESIGN=horsefly_ecc BUILD_DIR=$(ECO_TOP) SDC_FILE=$(TOP_SDC) SLIC
 
 .PHONY: eco-top eco-top-views signoff-slice-eco signoff-top-eco
 
-$(ECO_TOP)/gds.stamp: $(TOP_BUILD)/final.def $(ECO_SLICE)/final.gds $(ECO_VIEWS)/ecc_slice.lef \
+# the base top's routed layout over the ECO slice's abstract, as a database and DEF of its own
+$(ECO_TOP)/final.stamp: $(TOP_BUILD)/final.def $(ECO_VIEWS)/ecc_slice.lef flow/horsefly_ecc/eco_top.tcl flow/corners.tcl \
+    tools/tools.mk tools/layout.tcl FORCE
+	$(call stamp,$(ECO_TOP_ENV) BASE_DIR=$(TOP_BUILD) $(call file_hashes,$(TOP_BUILD)/final.def $(ECO_VIEWS)/ecc_slice.lef))
+
+$(ECO_TOP)/final.def: $(ECO_TOP)/final.stamp
+	$(ECO_TOP_ENV) BASE_DIR=$(TOP_BUILD) $(PINNED) $(call layout,flow/horsefly_ecc/eco_top.tcl) > $(ECO_TOP)/final.log 2>&1 \
+	  || { tail -30 $(ECO_TOP)/final.log; exit 1; }
+
+$(ECO_TOP)/gds.stamp: $(ECO_TOP)/final.def $(ECO_SLICE)/final.gds $(ECO_VIEWS)/ecc_slice.lef \
     flow/horsefly_ecc/merge_gds.py FORCE
-	$(call stamp,$(TOP_CELL_GDS) $(call file_hashes,$(TOP_BUILD)/final.def $(ECO_SLICE)/final.gds $(ECO_VIEWS)/ecc_slice.lef))
+	$(call stamp,$(TOP_CELL_GDS) $(call file_hashes,$(ECO_TOP)/final.def $(ECO_SLICE)/final.gds $(ECO_VIEWS)/ecc_slice.lef))
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.stamp
-	$(KLAYOUT) -zz -r flow/horsefly_ecc/merge_gds.py -rd design=$(TOP_BUILD)/final.def -rd out=$@ \
+	$(KLAYOUT) -zz -r flow/horsefly_ecc/merge_gds.py -rd design=$(ECO_TOP)/final.def -rd out=$@ \
 	  -rd cells="$(TOP_CELL_GDS)" -rd blocks="$(ECO_SLICE)/final.gds" -rd lefs=$(ECO_VIEWS)/ecc_slice.lef \
 	  > $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; rm -f $@; exit 1; }
 	tail -1 $(ECO_TOP)/gds.log
@@ -122,13 +143,12 @@ eco-top: $(ECO_TOP)/final.gds
 
 # the top's views over the ECO slice's views, one corner a session
 .PRECIOUS: $(ECO_TOP)/views/views_%.stamp
-$(ECO_TOP)/views/views_%.stamp: $(TOP_BUILD)/final.def $(ECO_VIEWS)/ecc_slice_%.lib $(ECO_VIEWS)/ecc_slice.lef $(TOP_SDC) \
+$(ECO_TOP)/views/views_%.stamp: $(ECO_TOP)/final.def $(ECO_VIEWS)/ecc_slice_%.lib $(ECO_VIEWS)/ecc_slice.lef $(TOP_SDC) \
     flow/horsefly_ecc/views.tcl flow/corners.tcl tools/tools.mk tools/layout.tcl FORCE
-	$(call stamp,$(ECO_TOP_ENV) CORNER=$* $(call file_hashes,$(TOP_BUILD)/final.odb $(ECO_VIEWS)/ecc_slice_$*.lib \
+	$(call stamp,$(ECO_TOP_ENV) CORNER=$* $(call file_hashes,$(ECO_TOP)/final.def $(ECO_VIEWS)/ecc_slice_$*.lib \
 	  $(ECO_VIEWS)/ecc_slice.lef))
 
 $(ECO_TOP)/views/horsefly_ecc_%.lib: $(ECO_TOP)/views/views_%.stamp
-	ln -sfn ../horsefly_ecc/final.odb $(ECO_TOP)/final.odb
 	$(ECO_TOP_ENV) CORNER=$* $(PINNED) $(call layout,flow/horsefly_ecc/views.tcl) > $(ECO_TOP)/views/views_$*.log 2>&1 \
 	  || { tail -30 $(ECO_TOP)/views/views_$*.log; exit 1; }
 	grep '^insertion delay' $(ECO_TOP)/views/views_$*.log
@@ -163,7 +183,7 @@ handoff-base:
 handoff-eco:
 	scripts/handoff.sh $(HANDOFF)/eco/ecc_slice ecc_slice $(ECO_SLICE) $(ECO_VIEWS) $(ECO_SLICE)/final.gds \
 	  build/signoff/ecc_slice-eco/report.json build/checks_eco/power_ecc_slice/power.log
-	scripts/handoff.sh $(HANDOFF)/eco/horsefly_ecc horsefly_ecc build/horsefly_ecc $(ECO_TOP)/views $(ECO_TOP)/final.gds \
+	scripts/handoff.sh $(HANDOFF)/eco/horsefly_ecc horsefly_ecc $(ECO_TOP) $(ECO_TOP)/views $(ECO_TOP)/final.gds \
 	  build/signoff/horsefly_ecc-eco/report.json build/checks_eco/power_horsefly_ecc/power.log
 
 handoff: handoff-base handoff-eco

@@ -222,14 +222,18 @@ proc spare_join_chain {flop} {
   if {$best eq "NULL"} {
     error "no chain flop on [$clock getName] for [$flop getName]"
   }
+  # A flop that drives a net already (invert_1) hands the chain on from that net.
   set qn [[$best findITerm QN] getNet]
-  set out [odb::dbNet_create [spare_block] [$flop getName]_scan]
+  set out [[$flop findITerm QN] getNet]
+  if {$out eq "NULL"} {
+    set out [odb::dbNet_create [spare_block] [$flop getName]_scan]
+    [$flop findITerm QN] connect $out
+  }
   foreach successor [spare_scan_successors $qn] {
     $successor disconnect
     $successor connect $out
   }
   [$flop findITerm SI] connect $qn
-  [$flop findITerm QN] connect $out
   [$flop findITerm SE] connect [spare_scan_enable]
   return $best
 }
@@ -297,7 +301,9 @@ set spare_generic_content {
 }
 set spare_generic_flops 2
 
+# Supplies of the new cells, then the share of spares in the level's cells.
 proc spare_report {} {
+  global_connect
   set total 0
   dict for {island names} $::spare_cells {
     incr total [llength $names]
