@@ -51,7 +51,8 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 
 # placement: scan chains, timing-driven global placement, repair, detailed placement, cross-die paths
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.odb $(TOP_SDC) flow/setup.tcl \
-    $(addprefix flow/horsefly_ecc/,place.tcl scan_stitch.tcl cross_paths.tcl repeaters.tcl) tools/tools.mk tools/layout.tcl FORCE
+    $(addprefix flow/horsefly_ecc/,place.tcl scan_stitch.tcl cross_paths.tcl repeaters.tcl spares.tcl) flow/spares.tcl \
+    tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(TOP_LAYOUT_ENV) $(call file_hashes,$(SLICE_VIEWS)))
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp

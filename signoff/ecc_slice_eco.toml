@@ -2,7 +2,7 @@ include = "signoff/ecc_slice.limits.toml"
 name = "ecc_slice-eco"
 design = "build/eco/designs/ecc_slice.json"
 
-# ECO revision: the routed base slice with the check inversion added by script
+# ECO revision: the routed spared base slice with the check inversion wired by script
 [files]
 synth = "build/ecc_slice_eco/synth.v"
 def = "build/ecc_slice_eco/final.def"
@@ -65,13 +65,12 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 workload = "test=workload,seed=1"
 
-# Nothing of the base layout moves: every start cell keeps its place, and the ECO's cells are added
-# in the free rows beside the array output registers.
+# Metal-only change: every base cell, filler and clock wire stays, and V4 and above are untouched. The
+# ECO only reconnects the spare XNORs beside the array output registers, on M1 to M4.
 [frozen]
 start = "build/ecc_slice/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["invert_1*"]
-reason = "invert_1, the ECO's one new register, joins an existing leaf of the pipeline clock, so its clock pin is the clock tree's only new sink"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["V4", "M5", "V5", "M6"]
 
 # the ECO's own limit
 [[goal]]

@@ -3,10 +3,10 @@ name = "horsefly_ecc-eco"
 design = "build/eco/designs/horsefly_ecc.json"
 patience = 3
 
-# ECO revision: the base top's database as it is, over the ECO slice
+# ECO revision: the base top's routed layout over the ECO slice, written as a layout of its own
 [files]
 synth = "build/horsefly_ecc/synth.v"
-def = "build/horsefly_ecc/final.def"
+def = "build/horsefly_ecc_eco/final.def"
 gds = "build/horsefly_ecc_eco/final.gds"
 
 [[mode]]
@@ -69,14 +69,12 @@ scheme = "qualified"
 from = ["u_config.read_data", "u_config.error"]
 reason = "they are written before the acknowledge rises and held until the request falls, and u_reg_port loads them only while the synchronized acknowledge is high"
 
-# The top is frozen: only the slice under it is the ECO's. Sign-off reads the base top's own final.def
-# as this level's layout, so its placement, pins and outline are the base's by construction. They are
-# not listed here because their start would be that same DEF, and the frozen check stops on a start
-# that equals the final layout. Ports, netlist and clock tree are compared against the base's netlist.
+# The top is frozen: only the inside of the slice under it is the ECO's, so the top's netlist, clock tree,
+# placement, pins and every layer stay as in the base.
 [frozen]
-start = "build/horsefly_ecc/final.v"
-keep = ["ports", "netlist", "clock_tree"]
-reason = "the ECO changes only the inside of the slice, whose ports, pins and outline stay as they are"
+start = "build/horsefly_ecc/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline", "base_layers"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [power]
 workload = "test=workload,seed=1"

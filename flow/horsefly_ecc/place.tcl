@@ -154,6 +154,8 @@ foreach group [$block getGroups] {
   }
 }
 
+source flow/horsefly_ecc/spares.tcl
+
 estimate_parasitics -placement
 repair_design
 move_repeaters
