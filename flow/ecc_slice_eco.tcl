@@ -87,6 +87,7 @@ foreach {register xnor} $pairs {
   }
   # The spares are dont_touch against repair; the edit lifts that for the moment it takes.
   $xnor setDoNotTouch 0
+  $tie setDoNotTouch 0
   $input disconnect
   $input connect $array_output
   set inverted [odb::dbNet_create $block invert_1_d_$index]

@@ -144,6 +144,8 @@ proc spare_tie_inputs {island iterms x y} {
       }
       $iterm connect $net
     }
+    # Repair would give each flop's D a tie cell of its own, outside the island.
+    $net setDoNotTouch 1
     lappend ties $tie
   }
   return $ties
