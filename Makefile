@@ -173,10 +173,18 @@ flow-checks: $(BUILD)/placed.odb
 	  || { sed -n '/FAILED/,$$p' $(BUILD)/checks.log; tail -3 $(BUILD)/checks.log; exit 1; }
 	tail -1 $(BUILD)/checks.log
 
+# The spare islands are checked even when the floorplan check fails, so that both lists of misses show.
 check-floorplan: $(BUILD)/placed.odb
+	floorplan=0; spares=0; \
 	CHECK_DEF=$(BUILD)/placed.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 \
-	  || { sed -n '/^utilization/,$$p' $(BUILD)/check_floorplan.log; tail -3 $(BUILD)/check_floorplan.log; exit 1; }
-	tail -2 $(BUILD)/check_floorplan.log
+	  || floorplan=1; \
+	CHECK_DEF=$(BUILD)/placed.def CHECK_LEVEL=$(LEVEL) $(OPENROAD) -no_init -exit scripts/check_spares.tcl \
+	  > $(BUILD)/check_spares.log 2>&1 || spares=1; \
+	if [ $$floorplan = 1 ]; then sed -n '/^utilization/,$$p' $(BUILD)/check_floorplan.log; tail -3 $(BUILD)/check_floorplan.log; \
+	else tail -2 $(BUILD)/check_floorplan.log; fi; \
+	if grep -q '^island' $(BUILD)/check_spares.log; then sed -n '/^island/,$$p' $(BUILD)/check_spares.log; \
+	else tail -3 $(BUILD)/check_spares.log; fi; \
+	[ $$floorplan = 0 -a $$spares = 0 ]
 
 equivalence: $(BUILD)/placed.odb
 	$(call equivalence,$(LEVEL),$(BUILD)/placed.v,$(BUILD)/synth_stages,$(BUILD)/equivalence,$(RTL)) \

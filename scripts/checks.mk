@@ -141,11 +141,20 @@ flat-timing-%:
 	  FLAT_DESIGN=horsefly_ecc FLAT_REPORTS=$(FLAT) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEF="$(FLAT_SPEF)" \
 	  FLAT_INSTANCE_SPEFS="$(slice_spefs_horsefly_ecc)" $(STA) -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl)
 
+# spare islands of one placed level (check-floorplan runs the slice's as well)
+.PHONY: check-spares check-spares-top
+SPARES_DEF ?= $(level_build_$(CHECK_LEVEL))/placed.def
+check-spares-top: CHECK_LEVEL = horsefly_ecc
+check-spares check-spares-top:
+	$(call check,$(CHECKS)/spares_$(CHECK_LEVEL).log,env CHECK_DEF=$(SPARES_DEF) CHECK_LEVEL=$(CHECK_LEVEL) \
+	  CHECK_LEFS="$(abstracts_$(CHECK_LEVEL))" $(OPENROAD) -no_init -exit scripts/check_spares.tcl)
+
 # all checks at both levels; the Makefile may include this file already
 checks_make := $(MAKE) -f Makefile $(if $(shell grep -s '^include scripts/checks.mk' Makefile),,-f scripts/checks.mk)
 checks:
-	$(checks_make) -k CHECK_LEVEL=ecc_slice scan-shift slvt-share utilization idle-power
-	$(checks_make) -k CHECK_LEVEL=horsefly_ecc scan-shift slvt-share four-state-rtl four-state-netlist idle-power flat-timing
+	$(checks_make) -k CHECK_LEVEL=ecc_slice scan-shift slvt-share utilization idle-power check-spares
+	$(checks_make) -k CHECK_LEVEL=horsefly_ecc scan-shift slvt-share four-state-rtl four-state-netlist idle-power flat-timing \
+	  check-spares
 
 # the same checks on the ECO revision: the ECO slice under the base top, with the patched sources
 eco_checks := CHECKS=build/checks_eco DESIGN_DIR=build/eco/designs SLICE_BUILD=build/ecc_slice_eco

@@ -51,9 +51,12 @@ flat_netlist_missing.expect = missing input: $(CASES)/flat_netlist_missing/final
 clock_skew_late_slice.check = clock-skew FLAT_NETLISTS="build/ecc_slice/final.v $(CASES)/clock_skew_late_slice/final.v"
 clock_skew_late_slice.expect = FIGURE clk_core_skew_ss_ps [0-9.]+ limit 100 FAIL
 
+spares_xnor_moved_away.check = check-spares CHECK_LEVEL=ecc_slice SPARES_DEF=$(CASES)/spares_xnor_moved_away/placed.def
+spares_xnor_moved_away.expect = spare_invert_xnor_0 is [0-9.]+ um from .*, more than 5
+
 case_names := scan_enable_tied_low scan_ends_on_synchronizer scan_netlist_unreadable scan_netlist_missing \
   four_state_root_gate_off four_state_rtl_no_reset slvt_every_cell utilization_core_grown utilization_def_missing \
-  idle_power_workload_activity flat_setup_delay_chain flat_netlist_missing clock_skew_late_slice
+  idle_power_workload_activity flat_setup_delay_chain flat_netlist_missing clock_skew_late_slice spares_xnor_moved_away
 case_targets := $(addprefix case-,$(case_names))
 
 .PHONY: check-cases $(case_targets)
