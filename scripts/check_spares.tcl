@@ -7,7 +7,8 @@ set xnor_reach 5.0
 set buffer_reach 60.0
 set tie_master TIELOx1_ASAP7_75t_R
 set tie_fanout 16
-set flop_master SDFHx2_ASAP7_75t_R
+# Spare flops are scan flops of any drive: repair sizes them like every other flop.
+set flop_master SDFH
 set generic_content {
   INVx2_ASAP7_75t_R 4
   BUFx2_ASAP7_75t_R 4
@@ -16,7 +17,7 @@ set generic_content {
   AOI22x1_ASAP7_75t_R 2
   OAI22x1_ASAP7_75t_R 2
   XNOR2x1_ASAP7_75t_R 2
-  SDFHx2_ASAP7_75t_R 2
+  SDFH 2
   TIELOx1_ASAP7_75t_R 3
 }
 
@@ -287,10 +288,14 @@ proc check_ties {island members} {
 }
 
 # cell counts by type against the wanted content
+proc family {master} {
+  expr {[regexp {^SDFHx[0-9]+_ASAP7_75t_R$} $master] ? "SDFH" : $master}
+}
+
 proc check_content {island members content} {
   set counts {}
   foreach inst $members {
-    dict incr counts [[$inst getMaster] getName]
+    dict incr counts [family [[$inst getMaster] getName]]
   }
   foreach {master wanted} $content {
     set count [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
@@ -402,7 +407,7 @@ foreach {island kind patterns exceptions} $islands($level) {
       if {$master eq $tie_master} {
         continue
       }
-      if {$master eq $flop_master} {
+      if {[family $master] eq $flop_master} {
         if {![regexp "^spare_${island}_flop_\[01\]\$" $name]} {
           miss "$name is a spare flop not named spare_${island}_flop_0 or _1"
         }
@@ -476,7 +481,7 @@ foreach {island kind patterns exceptions} $islands($level) {
   dict for {name master} $wanted {
     if {[cell $name] eq "NULL"} {
       miss "island $island has no $name"
-    } elseif {[[[cell $name] getMaster] getName] ne $master} {
+    } elseif {[family [[[cell $name] getMaster] getName]] ne $master} {
       miss "$name is a [[[cell $name] getMaster] getName], wanted $master"
     }
   }
