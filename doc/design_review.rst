@@ -5,7 +5,9 @@ The architecture was reviewed against the block implementation specification
 before design work began, and a second review of it found R15 and R16. R17
 came from the project's own four-state run, and R18 from the top's first
 sign-off run. The check inversion ECO was reviewed the same way before its
-release (R19 and R20), with its specification section and RTL patch. Each
+release (R19 and R20), with its specification section and RTL patch, and the
+plan for release 1.1, with spare cells in the base and the ECO revision as a
+metal-only change, found P1 to P6. Each
 finding below has a failing case worked through the design, and the fix now
 in *Horsefly-ECC specification* or the reason for none. Bench runs are named
 by their plusarg (``+test=NAME``).
@@ -204,8 +206,9 @@ by their plusarg (``+test=NAME``).
        the change takes 64 XOR gates, the register and a buffer tree for its
        fanout of 64, and the section gave no count against the 200-cell limit.
      - minor
-     - The ECO section gives the count of the built design: 64 XNOR2, one
-       register and nine buffers, 74 cells added and none moved.
+     - In release 1.0 the ECO section gave the count of the built design:
+       64 XNOR2, one register and nine buffers, 74 cells added and none
+       moved. From release 1.1 these cells are spares of the base (P1 to P6).
      - ``eco cells`` in the ECO stage's log and sign-off's ``cells_added``,
        ``cells_moved`` and the ``eco_cells`` goal (``runs/ecc_slice_eco.rst``)
    * - R20
@@ -221,3 +224,59 @@ by their plusarg (``+test=NAME``).
        instead was not needed.
      - the ECO stage's timing report of the array output registers and
        sign-off's ``slack`` on the ECO slice (``runs/ecc_slice_eco.rst``)
+   * - P1
+     - The ECO rewires about 140 nets. Region-map bit 63 to the inversion
+       register and the root buffer's net cross the congested macro channel.
+       On a routed database the router also moves neighbours and clock
+       trunks and can stop on untouched nets without pin access, so M5 or M6
+       change and the frozen layers fail, and a moved trunk shifts the
+       insertion delay that the frozen top is balanced to.
+     - serious
+     - The long nets are wired in the spared base, where they do nothing
+       (XNOR outputs open). The ECO changes only the 64 short D connections
+       and routes them on M1 to M4 with every other net held as special
+       wiring. The D nets and the island's ties are routed on M2 to M4 in the
+       base already, so no change of them reaches V4.
+     - equivalence of the spared base to the base RTL (``make
+       equivalence``, sign-off's ``equiv`` and ``rtl``); the ECO stage's
+       layer comparison and sign-off's ``frozen`` on the ECO slice with
+       layers V4, M5, V5 and M6 and no exception; the slice's insertion
+       delay before and after in the views (``runs/ecc_slice_spares.rst``)
+   * - P2
+     - A spared base with 60 ps on an array output register passes the 1.0
+       floor, but the fixed XNOR2 costs up to 61 ps at SS with derate and
+       nothing can be resized in a metal-only change.
+     - minor
+     - The floor is raised to 90 ps in the spared base.
+     - the routed slack of the array output registers in the ECO stage's
+       log, before and after (``runs/ecc_slice_spares.rst``)
+   * - P3
+     - The top's spare flops on the controllers' leaves and on ``clk_reg``
+       are clocked in idle, so a claim that idle power is unchanged rests on
+       a wrong premise.
+     - minor
+     - The top's flops take a gated leaf where the anchors have one, and
+       idle power is measured on both revisions rather than inferred.
+     - the idle-power check (``make checks``, ``make checks-eco``)
+   * - P4
+     - A spare flop stitched right after a synchronizer's first stage makes
+       that stage drive two flops, and the crossings check fails.
+     - minor
+     - Spare flops join a chain right after a flop that is not a
+       synchronizer stage.
+     - sign-off's crossings check at the top; the spare-cell check on the
+       placed levels, with a bad-input case in ``tests/cases``
+   * - P5
+     - Frozen layers M5 and M6 leave the via layers V4 and V5 unchecked, and
+       the ECO top's table had no netlist, clock tree or layers.
+     - minor
+     - Slice: V4, M5, V5 and M6. Top: a layout of its own, compared with the
+       base top's DEF in netlist, clock tree, placement, pins, outline, base
+       layers and every layer.
+     - sign-off's ``frozen`` on both ECO levels
+   * - P6
+     - The inversion island's buffers read 12 against 13, and the plan's
+       three flops against one.
+     - minor
+     - 13 buffers and one flop used (two placed).
+     - the spare-cell table in *Horsefly-ECC specification*, Spare cells

@@ -65,8 +65,12 @@ Hand-off views
 The block is handed over in two revisions. The base revision ignores bit 63
 of the region map. The ECO revision inverts the check bits in regions that
 bit 63 marks (*Horsefly-ECC interface*, "Encode and check"). Both have the
-same outline, pins, top-level netlist, placement and clock tree. Only the
-slice inside differs, by the cells that the ECO added.
+same outline, pins, top-level netlist, placement and clock tree, and the same
+base layers. Only the slice's metal and via layers up to M4 differ, where the
+ECO wired spare cells of the base (*Horsefly-ECC specification*, "Spare
+cells"), so the ECO revision's part can reuse the base revision's base-layer
+masks. Both levels also carry generic spare islands for later metal-only
+changes.
 
 ``make handoff`` collects both revisions after ``make signoff``, one folder a
 revision and level under ``build/handoff/`` (``base/ecc_slice``,

@@ -529,16 +529,18 @@ register and arrives early, so the matrix bits set the path.
      - 58
    * - register setup and setup uncertainty
      - 60
-   * - kept for the ECO's XOR on the array output register
-     - 60
+   * - kept for the spare XNOR on the array output register
+     - 90
    * - total
-     - 871
+     - 901
    * - left for OCV and local skew out of 1,000
-     - 129
+     - 99
 
-The reserve of 60 ps is kept as routed setup slack on every array output
-register in the base revision, because the ECO adds one XOR2 there and an RVT
-XOR2 at SS takes 46 to 58 ps. The variant path from the region map's output
+The reserve of 90 ps is kept as routed setup slack on every array output
+register in the base revision. A later stepping puts the spare XNOR2x2 beside
+each register (see Spare cells) into its D path by metal alone, so nothing on
+the path can be resized then, and the XNOR costs up to 61 ps at SS with the
+derate before its wire. The variant path from the region map's output
 to the matrix address (240 ps, a mux, wire and a 50 ps setup) and the read
 crossbar into S1 have several hundred picoseconds to spare.
 
@@ -619,13 +621,87 @@ Skew, SLVT, idle power and throughput
    * - latency
      - 5 cycles for writes and 6 for reads, against a limit of 8
 
-Room for the ECO
-----------------
+Spare cells
+-----------
 
-The next controller stepping inverts both check symbols in regions that
-firmware marks. The ECO carries region-map bit 63 beside the variant for three
-stages and XORs it into both lanes' array outputs, about 40 cells and three
-flops a slice. The base revision keeps the 60 ps above, keeps the placement
-density near the array output registers and the variant pipeline below the
-slice average so that new cells fit, and leaves bit 63 of the region map
-output unused.
+The base revision carries spare cells, so that a change of a later stepping
+can be made in the metal and via layers alone and reuse the base layers'
+masks. Each island stands beside anchor registers that the placement script
+finds by name. The spares are created after global placement and legalized
+with the rest of the cells before the clock tree, so the spare flops are sinks
+of the tree from the start. Combinational spares have every input on a tie
+cell of their own island (at most 16 inputs a tie cell) and are dont_touch.
+Spare flops have D tied, take the clock net of their anchors, and join a scan
+chain right after the nearest chain flop of that net that is not a
+synchronizer stage, so shift tests them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - island
+     - anchor registers
+     - cells
+     - flops' clock
+   * - slice
+     - ``invert``
+     - the 64 array output registers (``check_2``, ``syndrome_2``)
+     - 64 XNOR2x2, 13 BUFx4f, 2 SDFHx2, 9 TIELO (88)
+     - ``pipeline_clk``
+   * - slice
+     - ``unit``
+     - ``write_data_0``
+     - generic (25)
+     - ``pipeline_clk``
+   * - slice
+     - ``dram``
+     - ``read_data_in``
+     - generic (25)
+     - ``pipeline_clk``
+   * - slice
+     - ``control``
+     - ``reset_n``, ``write_valid_0``, ``read_valid_in``, ``read_valid_0``,
+       ``matrix_commit_1``, ``matrix_macro_1``, ``matrix_address_1``
+     - generic (25)
+     - ``pipeline_clk``
+   * - top
+     - ``channel0`` to ``channel3``
+     - the channel's error counter (``u_error_counter``), beside its
+       controller
+     - generic (25 each)
+     - the counter's gated leaf
+   * - top
+     - ``queue0`` to ``queue3``
+     - the channel's DRAM write queue (``u_dram_queue``)
+     - generic (25 each)
+     - a gated leaf of the queue
+   * - top
+     - ``register``
+     - the register port (``u_reg_port``), synchronizers excepted
+     - generic (25)
+     - ``clk_reg``
+
+A generic island holds four INVx2, four BUFx2, three NAND2x1, three NOR2x1,
+two AOI22x1, two OAI22x1, two XNOR2x1 and two SDFHx2. Their 42 inputs need
+three tie cells, which makes 25 cells. Spare cells are named
+``spare_<island>_<kind>_<n>``.
+
+The inversion island is sized for the check inversion (see the ECO revision
+below). It needs one XNOR a register, 64 in all, and a fanout tree of 64 from
+one register, which is a root buffer and one buffer a group of eight
+registers. Two spare buffers of each kind make 13, and a second flop is kept
+beside the one that is used. The eight groups' XNOR inputs and the spares'
+inputs take nine tie cells. The long nets of the inversion cross the macro
+channel, and a router that works on a routed database also moves neighbours
+and clock trunks, so they are wired in the base already, where they do
+nothing. Region-map output bit 63 goes to the D pin of the flop
+``invert_1``, and its QN goes through the root and the group buffers to the B
+input of every spare XNOR, whose A input is tied and whose output is open. The
+inversion register hangs on ``pipeline_clk`` like the variant pipeline,
+because a stall must hold it with the transfer that it belongs to. The nets at
+the array output registers' D pins and the island's tie nets are routed on M2
+to M4 only, so that a change of them leaves V4 and above as they are.
+
+The slice holds 163 spare cells in 15,311 placed cells (1.06%), and the top
+225 in 39,380 (0.57%), both under 2% of their level's cells. The slice's
+utilization with the spares is 52%, and the outline is unchanged.

@@ -75,25 +75,16 @@ diff -ruN a/rtl/ecc_slice_lane.sv b/rtl/ecc_slice_lane.sv
      end
    end
  
-diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -619,13 +619,62 @@
-    * - latency
-      - 5 cycles for writes and 6 for reads, against a limit of 8
- 
--Room for the ECO
------------------
+@@ -705,3 +705,70 @@
+ The slice holds 163 spare cells in 15,311 placed cells (1.06%), and the top
+ 225 in 39,380 (0.57%), both under 2% of their level's cells. The slice's
+ utilization with the spares is 52%, and the outline is unchanged.
++
 +Check inversion (ECO revision)
 +------------------------------
- 
--The next controller stepping inverts both check symbols in regions that
--firmware marks. The ECO carries region-map bit 63 beside the variant for three
--stages and XORs it into both lanes' array outputs, about 40 cells and three
--flops a slice. The base revision keeps the 60 ps above, keeps the placement
--density near the array output registers and the variant pipeline below the
--slice average so that new cells fit, and leaves bit 63 of the region map
--output unused.
++
 +This revision is the base revision with one functional ECO. The host's next
 +controller stepping inverts both check symbols in regions that firmware
 +marks, so that a bus stuck low never reads as a valid line. Bit 63 of a
@@ -141,12 +132,19 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +at the S2 edge, and both read the region map at the same distance before
 +it, so one flop a slice does the work.
 +
-+The change is made on the routed slice as an ECO, with the macros, the top
-+and both clock trees as they are. With two check arrays a lane there are 64
-+array output registers a slice, so it takes 64 XNOR gates, the register and
-+nine buffers for its fanout of 64: 74 cells added and none moved, against a
-+limit of 200. Each XNOR sits at its register's D pin, after the array and
-+the received check bits, so that only the 64 D nets are rewired. That puts
-+one gate level on the late path of the syndrome too, which the base
-+revision's reserve covers: the array output registers had +214.9 ps of setup
-+slack at SS on the routed base slice and keep +155.6 ps after the ECO.
++The change is made on the routed spared base slice in the metal and via
++layers alone, with the inversion island's spare cells (see Spare cells), so the
++ECO revision reuses the base revision's base-layer masks. The register, its
++fanout tree and the XNORs' B inputs are wired in the base already. The ECO
++moves each array output from its register's D pin to the A input of the spare
++XNOR beside the register, and puts the XNOR's output on the D pin. No cell is
++added, moved, resized or removed, and every filler stays. The 128 changed nets
++are routed on M1 to M4 with every other net held as it is, clock nets
++included, so V4, M5, V5 and M6 of the slice, its straps among them, are
++unchanged, and so are the clock tree and the scan chains.
++
++Each XNOR sits at its register's D pin, after the array and the received check
++bits, so that only the 64 short D connections change. That puts one gate level
++on the late path of the syndrome too, which the base revision's reserve of
++90 ps covers: the array output registers had +206.0 ps of setup slack at SS on
++the routed spared base slice and keep +154.0 ps after the ECO.
