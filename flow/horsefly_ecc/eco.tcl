@@ -511,14 +511,16 @@ proc eco_round {round} {
   unset_case_analysis [get_ports scan_en]
 
   # Hold in both modes: sized cells are faster, so the hold slack of their paths can fall. Repair runs
-  # only where hold misses, since the repair also pads ends that meet hold narrowly, and such pads on
-  # the DRAM read data inputs cost those paths 3 ps of setup.
+  # only where hold is under 5 ps, since the repair also pads ends that meet hold narrowly, and such
+  # pads on the DRAM read data inputs cost those paths 3 ps of setup. The margin is what this session,
+  # with both corners loaded, overstates hold at FF by: on the spared top it read +3.4 ps where the
+  # final timing at FF alone and sign-off read 0.0 and -0.2 ps (dram_rd_data[95]).
   set hold_slack [worst_slack -min]
   puts [format "eco round %d hold: worst %.1f ps at FF in both modes" $round $hold_slack]
-  if {$hold_slack < 0} {
+  if {$hold_slack < 5.0} {
     set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 0 -max_buffer_percent 1
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 1
     set_dont_use $delay_cells
   }
 

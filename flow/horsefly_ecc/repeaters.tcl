@@ -193,7 +193,7 @@ proc release_hold_pads {hold_above} {
       # A pad at a port goes only where a buffer drives it alone, which then stays as the port's buffer.
       set others [lsearch -all -inline -not -exact [$input getITerms] [$inst findITerm A]]
       if {[llength [$input getBTerms]] || [llength $others] != 1
-          || ![regexp {^(BUF|HB)} [[[lindex $others 0] getInst] getMaster] getName]]} {
+          || ![regexp {^(BUF|HB)} [[[[lindex $others 0] getInst] getMaster] getName]]} {
         continue
       }
       set driver [lindex $others 0]
