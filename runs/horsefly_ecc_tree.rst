@@ -237,3 +237,44 @@ hold margin near 0 ps at global route would save about 3,000 hold buffers
 against run L, but the ECO stage then did not close setup, so the route
 stage's margin is still open. A shorter trunk was tried only as T5. Flat timing, skew
 across the hierarchy and the whole sign-off run were not run on run L.
+
+Run M: the functional view alone
+--------------------------------
+
+Run M took the functional-mode setup repair of the tree and route stages
+(3edd944) on its own, with the extra bracket in ``release_hold_pads`` mended,
+over the spared base of release 1.1 (slice and top with spare cells). Run S1
+is the same top without the change. Both are the flow's own figures, from
+the route stage's and the ECO stage's logs, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run S1 (scan_en free)
+     - run M (functional)
+   * - global-route WNS at SS, as the stage reports it
+     - -152.4 ps (scan_en free)
+     - -3.7 ps (functional)
+   * - gcells over capacity at global route
+     - 87
+     - 67
+   * - ECO stage, round 1: delay buffers, registers moved, leaves fed anew
+     - 93, 44, 9
+     - 68, 72, 8
+   * - after the ECO stage, functional: setup at SS, hold at FF
+     - +6.4 ps, +4.6 ps
+     - -5.5 ps, +10.8 ps
+   * - delay cells (HB1 to HB4) in the final netlist
+     - 25,642
+     - 29,827
+   * - design area after the ECO stage
+     - 155,500 um2
+     - 155,859 um2
+
+The functional view brings global-route timing within 4 ps of the period,
+as intended, but the routed top ends 5.5 ps short of setup after the ECO
+stage and holds 16% more delay cells, so run M is not kept. Its worst
+functional path after the ECO stage was not traced, and sign-off was not run
+on it. The mended bracket is kept, since the branch that it is in was never
+reached in runs K, L or S1.

@@ -46,3 +46,6 @@ release_1_0,ecc_slice,signoff,77.0,0,12.4,,0,9181,52.07,cf535b9
 release_1_0,horsefly_ecc,signoff,9.9,0,7.5,,0,155703,83.6,cf535b9
 release_1_0,ecc_slice_eco,signoff,76.9,0,13.2,,0,9193,52.14,cf535b9
 release_1_0,horsefly_ecc_eco,signoff,9.9,0,7.5,,0,155703,83.6,cf535b9
+spares_s2,ecc_slice,signoff,95.3,0,8.4,,0,9202,52.19,1caafd0
+spares_s2,ecc_slice_eco,signoff,95.9,0,8.4,,0,9202,52.19,1caafd0
+spares_s2,horsefly_ecc,signoff,10.8,0,9.0,,0,155563,83.56,1caafd0
