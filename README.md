@@ -25,49 +25,84 @@ finding or a failing test.
 
 The block comes in two revisions. The base revision ignores bit 63 of the
 region map. The ECO revision inverts the check bits in regions that the bit
-marks (`doc/interface.rst`). It is made as a script on the routed base slice,
-with its RTL and bench changes as patches in `eco/`, and the top is the base
-top over the ECO slice.
+marks (`doc/interface.rst`). From release 1.1 the base carries spare cells at
+both levels (`doc/specification.rst`, "Spare cells"), and the ECO revision
+is a metal-only change of the routed base slice: it reconnects the 64 spare
+XNORs beside the array output registers on M1 to M4, with every cell, filler
+and other wire of the base held, so its part reuses the base layers' masks.
+Its RTL, specification and bench changes are patches in `eco/`. The ECO top
+is the base top's layout over the ECO slice, written as a layout of its own.
 
-**Release 1.0** is the commit tagged `v1.0`. Its figures come from
-one `make signoff SIGNOFF_FLAGS=--release` at cf535b9 from an empty build
-folder (`runs/release_1_0.rst`). The commits after cf535b9 change documents
-only. The same figures came first from runs J and E1 with `--record`
-(`runs/horsefly_ecc_closure.rst`, `runs/ecc_slice_eco.rst`, `runs/checks.rst`),
-and the release run repeated them exactly. Report excerpts are in
-`runs/*_signoff.txt`.
+**Release 1.0** is commit f0f745d, whose records describe it; its figures come
+from one `make signoff SIGNOFF_FLAGS=--release` at cf535b9 from an empty build
+folder (`runs/release_1_0.rst`). The repository holds no tags. To rebuild
+release 1.0, check out cf535b9 in a fresh clone, link `build` to an empty
+folder, and run `make signoff SIGNOFF_FLAGS=--release`. Its ECO revision adds
+74 cells a slice, so it needs base-layer masks of its own.
 
-- Base: `SIGNOFF PASS ecc_slice` (29 checks) and `SIGNOFF PASS horsefly_ecc`
-  (30 checks), with the outline goals, at the release bars.
-- ECO: `SIGNOFF PASS ecc_slice-eco` (30 checks, its `[frozen]` table and the
-  200-cell goal included), 74 cells added and none moved, and
-  `SIGNOFF PASS horsefly_ecc-eco` (31 checks).
-- Every one of the project's own checks passes on both revisions, and each
-  fails on its committed bad input (`make check-cases`).
-- Not judged by sign-off: at the ECO top, its frozen check compares ports,
-  netlist and clock tree against the base top's netlist. Placement, pins and
-  outline are the base's by construction, because the ECO top's sign-off
-  reads the base top's own DEF, and a start equal to the layout is refused
-  (`runs/ecc_slice_eco.rst`).
+**Release 1.1** (spare cells and the metal-only ECO) is built, and both
+slices are signed off, but its top is not, and it is not released. The
+figures come from run S2 (`runs/spares_metal_eco.rst`): three whole sign-off
+runs with `--record` at 1caafd0 (both slices and the base top) on the
+layouts of run S1, a `--only frozen` run of the ECO top, the project's own
+checks of both revisions and the bad-input cases. The commits after 1caafd0
+change documents and records only. Report excerpts are in
+`runs/spares_signoff.txt`. A release still needs the top mended, the top
+levels recorded, and one `make signoff SIGNOFF_FLAGS=--release` from an
+empty build folder.
+
+- Slices: `SIGNOFF PASS ecc_slice` (28 checks) and `SIGNOFF PASS
+  ecc_slice-eco` (29 checks). The ECO slice's frozen table holds ports, pins,
+  pin order, outline, placement, clock tree and base layers, and V4, M5, V5
+  and M6, with no exception: 0 cells added, moved, resized or removed, and
+  136 nets rerouted on M1 to M4.
+- Top, open: `SIGNOFF FAIL horsefly_ecc`, 28 checks passed and `clocks`
+  failed, with a clock slew of 62.5 ps at TT against 60 ps on 37 pins of
+  one leaf of channel 0's read-data registers. The project's flat timing
+  reads -2.2 ps of setup at SS on a DRAM read-data input of the same
+  channel. Both follow the top ECO stage's hold margin of 1caafd0, which
+  mended S1's only miss (hold at FF, -0.24 ps on `dram_rd_data[95]`). The
+  top and the ECO top are the same layout, so neither revision's top is
+  signed off.
+- ECO top: its whole run was not made. Its frozen table passed in a
+  `--only frozen` run (27 items: netlist, clock tree, placement, pins, pin
+  order, outline, base layers and all 19 layers against the base top's DEF).
+- Own checks: every figure of the base revision passes but the flat setup
+  above, the spare-cell check included (slice and top, 0 misses). Of the
+  ECO revision, scan shift, SLVT share, utilization, four-state power-up and
+  the slice's idle power pass. The ECO top's idle power and flat timing
+  were stopped unfinished, so they have no result. All 14 bad-input cases
+  failed their checks as expected (`make check-cases`).
+- The ECO top's DEF is written anew from the base top's and names its
+  revision in a comment line. Without it the two files are equal byte for
+  byte, and sign-off refuses a start that equals the layout.
+- The top's tree-stage balance and the functional view for the route
+  stage's repair were each tried once and not kept (runs L and M in
+  `runs/horsefly_ecc_tree.rst`). Global-route timing of the top still reads
+  about -150 ps, and its post-route ECO stage still closes it.
 
 `signoff/pending` is empty.
 
-| target (specification) | limit | base revision | ECO revision | state |
+| target (specification) | limit | base revision 1.1 | ECO revision 1.1 | state |
 |---|---|---|---|---|
-| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice +77.0 ps, top +9.9 ps, flat +5.5 ps | slice +76.9 ps, top +9.9 ps, flat +5.9 ps | met |
-| hold at FF, 8 ps uncertainty | 0 ps | slice +12.4 ps, top +7.5 ps, flat +8.3 ps | slice +13.2 ps, top +7.5 ps, flat +8.3 ps | met |
-| `clk_reg` 100 MHz, modes func and shift | 0 ps | shift setup at SS +5.47 ns (top), +5.44 ns flat | +5.47 ns (top), +5.44 ns flat | met |
-| outline 2:1, channels at most 12 um | 2:1, 12 um | 613.44 x 306.72 um (188,154 um2); channels 11.988 and 11.88 um | the same | met |
-| slice utilization | 52% | 52.07% (sign-off), 52.1% (own check) | 52.14% (sign-off), 52.1% (own check) | met |
-| SLVT share | 28% | slice 0.3%, top 5.4% | slice 0.3%, top 5.4% | met |
-| `clk_core` skew across the hierarchy | 100 ps | 54.0 ps at SS, 49.4 ps at FF (flat); sign-off's 43.7 ps | 54.5 ps at SS, 49.4 ps at FF (flat); sign-off's 43.7 ps | met |
-| standard-cell idle power against workload | 15% | top 5.0%, slice 0.7% | top 4.9%, slice 0.7% | met |
-| static IR drop, 2.0% top and 1.0% slice | 2.0%, 1.0% | top 1.29%, slice 0.17% | top 1.30%, slice 0.17% | met |
-| throughput, sustained workload | 102.4 B/cycle | 121.54 B/cycle | 122.07, and 121.82 with marked regions | met |
-| cells | about 13,000 a slice, 27,000 top | 13,329 a slice (standard cells), 27,000 top, 133,632 in all | 13,392 a slice | met |
-| ECO cells added and moved | 200 a slice | | 74 added, 0 moved | met |
-| testbench, coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 100%, branches 98.5% (top); mutants 30 of 30, 19 of 20 | the same, with 3 runs on marked regions | met |
-| DRC, LVS, gate simulation, scan shift, four-state power-up | | all pass at both levels | all pass at both levels | met |
+| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice +95.3 ps, top +10.8 ps, flat -2.2 ps | slice +95.9 ps, top as base | open (flat) |
+| hold at FF, 8 ps uncertainty | 0 ps | slice +8.4 ps, top +9.0 ps, flat +9.1 ps | slice +8.4 ps, top as base | met |
+| clock slew | 60 ps | top 62.5 ps at TT on 37 pins | as base | open |
+| `clk_reg` 100 MHz, modes func and shift | 0 ps | shift setup at SS +5.71 ns (top), +5.69 ns flat | as base | met |
+| outline 2:1, channels at most 12 um | 2:1, 12 um | 613.44 x 306.72 um (188,154 um2), slice 18,210 um2, unchanged | the same | met |
+| slice utilization | 52% | 52.19% (sign-off), 52.2% (own check), spares included | the same | met |
+| spare cells | under 2% of each level's cells | slice 163 (1.06%), top 225 (0.53%) | the same cells, 64 XNORs wired | met |
+| array output registers' setup at SS | 90 ps in the base | +206.0 ps | +154.0 ps (1.0: +155.6) | met |
+| ECO cells added and moved | 200 a slice | | 0 added, 0 moved, 0 resized, 0 removed | met |
+| ECO layers | metal and vias only | | M1 to M4 and V1 to V3 changed; V4, M5, V5, M6 and the base layers unchanged (frozen) | met |
+| SLVT share | 28% | slice 0.1%, top 7.2% | slice 0.1%, top 7.2% | met |
+| `clk_core` skew across the hierarchy | 100 ps | 62.1 ps at SS, 50.3 ps at FF (flat); sign-off's slice 25.0 ps, top 61.5 ps | not run (see above) | met |
+| standard-cell idle power against workload | 15% | top 4.9%, slice 0.7% | slice 0.7%; top not run (see above) | met |
+| static IR drop, 2.0% top and 1.0% slice | 2.0%, 1.0% | top 1.30%, slice 0.17% | slice 0.17% | met |
+| throughput, sustained workload | 102.4 B/cycle | 121.54 B/cycle | 122.07 B/cycle | met |
+| cells | about 13,000 a slice, 27,000 top | 13,329 a slice synthesized and 163 spares, 26,978 top synthesized and 225 spares | 13,392 a slice synthesized | met |
+| testbench, coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 100%, branches 98.5% (top); mutants 100% and 95% | the same, with 3 runs on marked regions | met |
+| DRC, LVS, gate simulation, scan shift, four-state power-up | | pass at both levels | slice: pass; top: not run whole | met for the base |
 
 Figures on paths through the SRAMs (the array stage, the skew at their clock
 pins and the macro power) rest on the kit's typical-only SRAM views and are
@@ -76,7 +111,8 @@ estimates at SS and FF.
 Where the sign-off command cannot judge something, the project's own scripts
 (`scripts/checks.mk`, records in `runs/checks.rst`) stand in: scan shift through
 every chain, four-state power-up, flat timing and skew across the hierarchy,
-idle power, SLVT share and slice utilization. Their misses would carry keys
+idle power, SLVT share, slice utilization and the spare islands of each
+placed level. Their misses would carry keys
 without a colon in `signoff/pending`. `tests/cases/` holds the bad input with
 which each of them must fail.
 
@@ -87,17 +123,18 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs the testbench, coverage and mutants of both levels on the RTL, the
-slice flow through placement with its flow checks, floorplan check and
-equivalence proof, and the early constraint check of both levels.
+slice flow through placement with its flow checks, floorplan and spare-cell
+check and equivalence proof, and the early constraint check of both levels.
 
     make signoff
 
-rebuilds both revisions from a clean checkout: the base slice and top to
-GDS and hand-off views, the ECO on the routed slice (`slice-eco`) with its
-views and equivalence proof, the ECO top's GDS and views, the sign-off
+rebuilds both revisions from a clean checkout: the spared base slice and top
+to GDS and hand-off views, the metal-only ECO on the routed slice
+(`slice-eco`) with its views and equivalence proof, the ECO top's layout, GDS
+and views, the sign-off
 command whole on each of the four configurations in `signoff/`, the project's
 own checks of both revisions (scan shift, four-state power-up, flat timing and
-skew across the hierarchy, idle power, SLVT share, utilization), the
+skew across the hierarchy, idle power, SLVT share, utilization, spare islands), the
 bad-input cases of those checks, and the hand-off folders
 (`build/handoff/base` and `build/handoff/eco`, described in
 `doc/integration.rst`). `make signoff-base` and `make signoff-eco` run its two
@@ -125,7 +162,7 @@ Verilator and the synthesis, layout, simulation and equivalence tools named in
 | `rtl/` | the design, one module per file |
 | `model/`, `tb/` | reference model and self-checking testbench (`tb/README.rst`) |
 | `constraints/` | SDC of each level and mode |
-| `flow/`, `tools/` | layout scripts, the slice's ECO script and the tool layer |
+| `flow/`, `tools/` | layout scripts, spare cells, the slice's metal-only ECO and the tool layer |
 | `eco/` | the ECO revision's RTL, specification and bench changes, as patches |
 | `signoff/` | sign-off configurations, locked limits, the pending list |
 | `scripts/`, `tests/cases/` | the project's own checks and their inputs |
