@@ -166,7 +166,10 @@ Not run or open
 
 - The base top is not signed off: TT clock slew on one leaf of channel 0's
   read-data registers and the flat setup above, both after the top ECO
-  stage's hold margin. The ECO top is the same layout, so the ECO
+  stage's hold margin. The ECO stage upsizes slow clock drivers against the
+  cells' 320 ps at SS, while sign-off holds clock pins to 60 ps at TT as
+  well, and only that corner failed (37 pins at 62.5 ps). The flat setup
+  miss is on the DRAM read-data inputs whose hold pads the margin added. The ECO top is the same layout, so the ECO
   revision's top is not signed off either, and its whole run was not made.
 - No release run has been made. Release 1.1 needs the top mended, a
   ``--record`` run of the top levels, and then one ``make signoff`` from an
