@@ -23,7 +23,7 @@ SLICE_GDS := build/ecc_slice/final.gds
 file_hashes = $(foreach file,$(1),$(if $(wildcard $(file)),$(file)=$(firstword $(shell sha256sum $(file))),\
   $(error $(file) is missing; the slice's flow writes it)))
 
-.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-final signoff-top top-views top-eco
+.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-final signoff-top top-views top-eco top-eco-hold
 
 # synthesis of the top, the slices as cells of their model
 $(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl tools/top.mk FORCE
@@ -98,7 +98,7 @@ top-route: $(TOP_BUILD)/routed.odb
 
 # ECO on the routed database: the last setup and clock slew misses on extracted wires, by sizing alone,
 # and the changed nets routed again
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb $(TOP_SDC) flow/horsefly_ecc/eco.tcl $(TOP_STAGE_SCRIPTS) tools/tools.mk \
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb $(TOP_SDC) flow/horsefly_ecc/eco.tcl flow/horsefly_ecc/eco_edit.tcl $(TOP_STAGE_SCRIPTS) tools/tools.mk \
     tools/layout.tcl FORCE
 	$(call stamp,$(TOP_LAYOUT_ENV) $(call file_hashes,$(SLICE_VIEWS)))
 
@@ -110,8 +110,21 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 
 top-eco: $(TOP_BUILD)/eco.odb
 
+# hold at FF against the fast corner's mean clock arrival: surplus pads on setup-thin paths out, the
+# last hold misses repaired with setup at SS guarding
+$(TOP_BUILD)/eco_hold.stamp: $(TOP_BUILD)/eco.odb $(TOP_SDC) flow/horsefly_ecc/eco_hold.tcl flow/horsefly_ecc/eco_edit.tcl \
+    $(TOP_STAGE_SCRIPTS) tools/tools.mk tools/layout.tcl FORCE
+	$(call stamp,$(TOP_LAYOUT_ENV) $(call file_hashes,$(SLICE_VIEWS)))
+
+$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_hold.stamp
+	$(TOP_LAYOUT_ENV) $(PINNED) $(call layout,flow/horsefly_ecc/eco_hold.tcl) > $(TOP_BUILD)/eco_hold.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/eco_hold.log; exit 1; }
+	grep '^eco_hold' $(TOP_BUILD)/eco_hold.log
+
+top-eco-hold: $(TOP_BUILD)/eco_hold.odb
+
 # final: database and DEF for sign-off, netlist, parasitics, timing on extracted wires, GDS and picture
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb $(TOP_SDC) flow/horsefly_ecc/final.tcl $(TOP_STAGE_SCRIPTS) tools/tools.mk tools/layout.tcl FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco_hold.odb $(TOP_SDC) flow/horsefly_ecc/final.tcl $(TOP_STAGE_SCRIPTS) tools/tools.mk tools/layout.tcl FORCE
 	$(call stamp,$(TOP_LAYOUT_ENV) $(call file_hashes,$(SLICE_VIEWS)))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.stamp

@@ -7,15 +7,17 @@
 # dram_rd_valid[1] into the enables of clock gate 30 missed setup at SS by 1 ps (8.5 ps on the flow's
 # own extraction), and the net from clock_channel_1_driver to its eight mid buffers reached 324 ps of
 # slew at SS against the cells' 320 ps. This stage mends such misses with the functional mode's case
-# analysis, by sizing and swapping cells; the only cells it adds are clock delay buffers, new mids
-# for late leaves and hold pads. Only new and changed cells are legalized, and only the nets whose
-# pins changed are routed again.
-set corners {SS FF}
+# analysis, by sizing and swapping cells; the only cells it adds are clock delay buffers and new mids
+# for late leaves. Only new and changed cells are legalized, and only the nets whose pins changed are
+# routed again. Hold follows in a stage of its own (eco_hold.tcl).
+# TT is loaded for the clock pins' slew limit alone; hold is judged in the next stage.
+set corners {SS TT FF}
 source flow/corners.tcl
 set views build/ecc_slice/views
 read_lef $views/ecc_slice.lef
-read_liberty -corner SS $views/ecc_slice_ss.lib
-read_liberty -corner FF $views/ecc_slice_ff.lib
+foreach corner $corners {
+  read_liberty -corner $corner $views/ecc_slice_[string tolower $corner].lib
+}
 read_db $build/routed.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -25,41 +27,27 @@ source flow/dont_use.tcl
 source flow/horsefly_ecc/report.tcl
 
 set block [ord::get_db_block]
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
+source flow/horsefly_ecc/eco_edit.tcl
 
-# master, location and status of every cell but the fillers, and the pins of every signal net
-proc layout_state {} {
-  global block fillers
-  set cells {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in $fillers} {
-      continue
-    }
-    dict set cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getPlacementStatus]]
-  }
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins [lmap iterm [$net getITerms] {
-      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-    }]
-    dict set nets [$net getName] [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
-  }
-  return [list $cells $nets]
-}
-
-# The cells' max_transition in the kit's libraries is 320 ps. A clock net whose slowest load pin comes
-# within 5% of it gets its driving buffer one size up, as long as one is left.
+# Clock slew has two limits: the cells' max_transition in the kit's libraries, 320 ps, which binds at
+# SS, and the specification's 60 ps at the clock pins, which sign-off judges at TT. A clock net whose
+# slowest load pin comes within 5% of either gets its driving buffer one size up, as long as one is
+# left. Run S2's top failed only the second, at 62.5 ps on 37 register clock pins of one leaf of
+# channel 0's read data registers, where this stage had read 94.5 ps at SS and the limit at SS alone
+# did not bind; the flow's extraction read 65.8 ps at TT on the same pin.
 set clock_slew_limit 320.0
+set clock_pin_slew_limit_tt 60.0
 set buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+# the slowest rising or falling slew at a pin at TT
+proc slew_at_tt {pin} {
+  with_output_to_variable text {report_slews -scenes TT -digits 3 $pin}
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "no slew at TT in: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
 proc upsize_slow_clock_drivers {} {
-  global block clock_slew_limit buffer_sizes
+  global block clock_slew_limit clock_pin_slew_limit_tt buffer_sizes
   set changed 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -72,18 +60,29 @@ proc upsize_slow_clock_drivers {} {
       continue
     }
     set worst 0.0
+    set worst_tt 0.0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        # The limit at TT holds at the clock pins of registers, clock gates, SRAMs and slices, not at
+        # the tree's own buffers. A slew at TT is below the one at SS, so only pins over the TT limit
+        # at SS are read at TT.
+        set load_master [[[$iterm getInst] getMaster] getName]
+        if {![string match BUF* $load_master] && ![string match INV* $load_master] \
+            && $slew > 0.95 * $clock_pin_slew_limit_tt} {
+          set worst_tt [expr {max($worst_tt, [slew_at_tt $pin])}]
+        }
       }
     }
-    if {$worst <= 0.95 * $clock_slew_limit} {
+    if {$worst <= 0.95 * $clock_slew_limit && $worst_tt <= 0.95 * $clock_pin_slew_limit_tt} {
       continue
     }
     set step [lsearch -exact $buffer_sizes $size]
     if {$step < 0 || $step == [llength $buffer_sizes] - 1} {
-      puts "clock slew: [$inst getName] ($master) drives [format %.1f $worst] ps and has no larger size"
+      puts [format "clock slew: %s (%s) drives %.1f ps at SS, %.1f ps at TT and has no larger size" \
+        [$inst getName] $master $worst $worst_tt]
       continue
     }
     set larger [lindex $buffer_sizes [expr {$step + 1}]]_ASAP7_75t_$vt
@@ -92,7 +91,8 @@ proc upsize_slow_clock_drivers {} {
     $inst setDoNotTouch 0
     replace_cell [$inst getName] $larger
     $inst setDoNotTouch $touch
-    puts "clock slew: [$inst getName] $master to $larger ([format %.1f $worst] ps at its slowest load)"
+    puts [format "clock slew: %s %s to %s (%.1f ps at SS, %.1f ps at TT at its slowest load)" \
+      [$inst getName] $master $larger $worst $worst_tt]
     incr changed
   }
   return $changed
@@ -438,60 +438,6 @@ proc balance_leaves {round {apply 1}} {
   return [expr {$delayed + $moved + $rebuilt}]
 }
 
-# Surplus hold pads
-# The tree stage pads the DRAM read data inputs against the clock it built then. Once the rounds below
-# have fed late leaves anew, the read data registers of channel 1 sit on time, and on run H's routed
-# top the pads on their inputs left 55 ps of hold at FF while setup at SS kept 7 ps on the top's own
-# timing and 0.4 ps flat. A pad goes when the path through it has less than 25 ps of functional setup slack at SS and
-# its hold slack at FF, in both modes, stays at least 10 ps without the pad's own delay.
-proc trim_hold_pads {round} {
-  global block
-  set pads 0
-  set thin {}
-  set_case_analysis 0 [get_ports scan_en]
-  foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]] || ![string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    incr pads
-    if {[get_property [get_pins [$inst getName]/Y] slack_max] < 25.0} {
-      lappend thin [$inst getName]
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-
-  set removed 0
-  foreach name $thin {
-    set output [get_pins $name/Y]
-    set input [get_pins $name/A]
-    set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
-      [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
-    if {[get_property $output slack_min] - $delay < 10.0} {
-      continue
-    }
-    set pad [$block findInst $name]
-    set input_net [[$pad findITerm A] getNet]
-    set output_net [[$pad findITerm Y] getNet]
-    if {[llength [$output_net getBTerms]]} {
-      continue
-    }
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] ne $pad} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
-    }
-    odb::dbInst_destroy $pad
-    if {[$output_net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$output_net getWire]
-    }
-    odb::dbNet_destroy $output_net
-    incr removed
-  }
-  puts "eco round $round hold pads: [llength $thin] of $pads on paths under 25 ps of setup, $removed removed"
-  return $removed
-}
-
 # One round: sizing on the extracted wires of the last route, legalization of the changed cells alone,
 # and the nets whose pins changed routed again. Returns the worst functional setup slack at SS on the
 # new extraction.
@@ -503,88 +449,16 @@ proc eco_round {round} {
   # clock leaves, then clock slew
   set ::leaf_changes [balance_leaves $round]
   set upsized [upsize_slow_clock_drivers]
-  trim_hold_pads $round
 
   # setup in the functional mode, by sizing and threshold swaps
   set_case_analysis 0 [get_ports scan_en]
   repair_setup_by_sizing 10
   unset_case_analysis [get_ports scan_en]
 
-  # Hold in both modes: sized cells are faster, so the hold slack of their paths can fall. Repair runs
-  # only where hold is under 5 ps, since the repair also pads ends that meet hold narrowly, and such
-  # pads on the DRAM read data inputs cost those paths 3 ps of setup. The margin is what this session,
-  # with both corners loaded, overstates hold at FF by: on the spared top it read +3.4 ps where the
-  # final timing at FF alone and sign-off read 0.0 and -0.2 ps (dram_rd_data[95]).
-  set hold_slack [worst_slack -min]
-  puts [format "eco round %d hold: worst %.1f ps at FF in both modes" $round $hold_slack]
-  if {$hold_slack < 5.0} {
-    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-    unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 1
-    set_dont_use $delay_cells
-  }
+  # Hold is judged and repaired in the next stage, with the fast corner alone (eco_hold.tcl).
 
-  # Only the new and changed cells are placed again; the others are locked where they stand.
-  set changed_cells 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {$master in $fillers} {
-      continue
-    }
-    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne $master} {
-      incr changed_cells
-    } elseif {[$inst getPlacementStatus] ni {FIXED LOCKED FIRM}} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name]} {
-      $inst setPlacementStatus [lindex [dict get $cells_before $name] 3]
-    }
-  }
-  check_placement
-
-  # Nets whose pins changed, or whose cells moved or changed size, lose their wires and are routed
-  # again.
-  lassign [layout_state] cells_after nets_after
-  set touched {}
-  dict for {name pins} $nets_after {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-      dict set touched $name 1
-    }
-  }
-  dict for {name state} $cells_after {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
-      continue
-    }
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco round $round: $changed_cells cells changed or new, $upsized clock drivers upsized,\
-    [dict size $touched] nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-  check_routes $build/eco_drc.rpt
-  set handle [open $build/eco_drc.rpt]
-  set violations [regexp -all {violation type} [read $handle]]
-  close $handle
-  puts "eco round $round routed: $violations router violations"
-  if {$violations} {
-    error "eco round $round left $violations router violations"
-  }
+  puts "eco round $round: $upsized clock drivers upsized"
+  place_and_route_changes $cells_before $nets_before "eco round $round" $build/eco_drc.rpt
 
   extract_for_timing $platform/rcx_patterns.rules
   set_case_analysis 0 [get_ports scan_en]
@@ -621,3 +495,4 @@ write_def $build/eco.def
 extract_for_timing $platform/rcx_patterns.rules
 set_case_analysis 0 [get_ports scan_en]
 report_top_stage eco_func $corners
+

@@ -5,7 +5,7 @@ set views build/ecc_slice/views
 read_lef $views/ecc_slice.lef
 read_liberty -corner SS $views/ecc_slice_ss.lib
 read_liberty -corner FF $views/ecc_slice_ff.lib
-read_db $build/eco.odb
+read_db $build/eco_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
