@@ -1,17 +1,20 @@
-# Top hold on the routed database, judged at FF against the fast corner's mean clock arrival
+# Top hold on the routed database: surplus pads out, then the last misses repaired
 #
-# Port budgets count from the mean clock arrival at the registers, through a reference pin: sign-off
-# times one corner a session, so its pin is the register nearest the mean at that corner. With SS and
-# FF loaded, the constraints take the register nearest the mean at both corners at once, and the ECO
-# stage read hold at FF off from sign-off on the ports: on the spared top +3.4 ps where sign-off read
-# -0.2 ps (dram_rd_data[95], run S1). Its repair with a 5 ps margin then padded many ends that met hold
-# and left the DRAM read data inputs 33 to 45 ps over hold at FF in a session of FF alone, while their
-# setup at SS read -2.2 ps on the project's flat timing (run S2). A session of FF alone judges the
-# ports right but cannot see setup at SS, and its repair cost 49 ps of it. This stage loads both and
-# takes, in a session copy of the constraints, the register nearest the mean at FF as the ports'
-# reference, so that hold at FF is judged as sign-off judges it and setup at SS guards the repair;
-# setup at SS is then off by that register's distance from the mean at SS, which the log gives.
-# It takes out hold pads that setup-thin paths do not need, and repairs the hold misses that remain.
+# In run S2 the ECO stage's rounds trimmed pads and repaired hold with a 5 ps margin, because in run S1
+# they had read +3.4 ps at FF on dram_rd_data[95] where sign-off read -0.2 ps; the cause of that
+# difference was not found. Each round then took out about 500 to 900 pads and put about 820 back,
+# and the DRAM read data inputs ended 33 to 45 ps over hold at FF while their setup at SS read -2.2 ps
+# on the project's flat timing. Here pads on setup-thin paths go by a budget for each chain, and hold
+# is repaired once, with a 2 ps margin, after the rounds. A session of FF alone cannot see setup at SS
+# (its repair cost a DRAM write-ready input 43 ps of setup at SS on this top), so SS and FF are loaded and
+# setup at SS guards the repair.
+#
+# Port budgets count from the mean clock arrival at the registers, through a reference pin. Sign-off
+# times one corner a session, so its pin is the register nearest the mean at that corner; with two
+# corners loaded, the constraints take the register nearest the mean at both at once. Hold at FF is
+# judged here against the register nearest the mean at FF, in a session copy of the constraints, and
+# the log gives that register's distance from the mean at SS, by which setup at SS is then off (in
+# run S3, 0.5 ps at FF and 0.2 ps at SS for clk_core, so the choice moved little there).
 set corners {SS FF}
 source flow/corners.tcl
 set views build/ecc_slice/views
