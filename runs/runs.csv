@@ -49,3 +49,7 @@ release_1_0,horsefly_ecc_eco,signoff,9.9,0,7.5,,0,155703,83.6,cf535b9
 spares_s2,ecc_slice,signoff,95.3,0,8.4,,0,9202,52.19,1caafd0
 spares_s2,ecc_slice_eco,signoff,95.9,0,8.4,,0,9202,52.19,1caafd0
 spares_s2,horsefly_ecc,signoff,10.8,0,9.0,,0,155563,83.56,1caafd0
+spares_s4,ecc_slice,signoff,95.3,0,8.4,,0,9202,52.19,830b028
+spares_s4,ecc_slice_eco,signoff,95.9,0,8.4,,0,9202,52.19,830b028
+spares_s4,horsefly_ecc,signoff,13.2,0,6.0,,0,155521,83.54,830b028
+spares_s4,horsefly_ecc_eco,signoff,13.2,0,6.0,,0,155521,83.54,830b028

@@ -11,7 +11,10 @@ layout scripts changed, and the specification gained its Spare cells section.
 Runs S1 (development, slice and top rebuilt stage by stage in one build
 folder) and S2 (the four sign-off runs with ``--record`` on S1's layouts, then
 the project's own checks and the bad-input cases) were made on this machine.
-S2's sign-off runs ran at 1caafd0. No release run has been made yet.
+S2's sign-off runs ran at 1caafd0. Run S3 rebuilt S2's top with the mended
+ECO stages, and run S4 (``make signoff SIGNOFF_FLAGS=--record`` from an empty
+build folder at 830b028) signed off all four levels. No release run has been
+made yet.
 
 Spare cells
 -----------
@@ -161,22 +164,125 @@ flat timing were stopped unfinished at the end of the session. ``make -j2
 check-cases``: all 14 cases failed their checks as expected, the new
 ``spares_xnor_moved_away`` among them.
 
+The top mended (runs S3 and S4)
+-------------------------------
+
+Run S2's top missed two things, both after the top ECO stage of 1caafd0:
+sign-off's clock slew at TT (62.5 ps against 60 ps on 37 clock pins of one
+leaf of channel 0's read-data registers) and the project's flat setup at SS
+(-2.2 ps on ``dram_rd_data[136]``). Read from S2's final database:
+
+- The ECO stage sized clock drivers against the cells' 320 ps at SS only.
+  At ``u_channel_0.read_data[291]``'s clock pin, on a leaf of 59 registers
+  (``clock_gate_42_leaf_15``), the flow's extraction read 94.5 ps at SS and
+  65.8 ps at TT, so only the limit at TT bound.
+- In a session of FF alone, the DRAM read data inputs of channel 0 had 33 to
+  45 ps of hold at FF (``read_data[136]``: +45.0 ps, through seven hold
+  pads), while their setup at SS was the design's thinnest. Each of S2's
+  three ECO rounds had taken out 131 to 868 pads, judging each pad alone (so
+  that a chain's pads could all go at once), and then put about 820 back
+  with the repair's 5 ps margin.
+
+The mend (830b028, d2afa8e):
+
+- ``eco.tcl`` loads TT as well and sizes up a clock driver whose register,
+  clock gate, SRAM or slice clock pins come within 5% of 60 ps at TT, besides
+  the 320 ps rule at SS. Its rounds no longer touch hold.
+- A new stage, ``eco_hold.tcl``, after the rounds: pads on functional paths
+  with under 25 ps of setup at SS are grouped into chains (pads in series),
+  and each chain's pads go, the slowest first, while the delay taken out stays
+  within the chain's worst hold slack at FF less 10 ps. Then one hold repair
+  with a 2 ps margin, with SS and FF loaded so that setup at SS guards it.
+  The ports' reference register is taken nearest the mean at FF (a session
+  copy of the constraints); on this top it lay 0.5 ps from the mean at FF and
+  0.2 ps from the mean at SS, so that choice moved little.
+- A first version repaired hold in a session of FF alone. It cost a DRAM
+  write-ready input 43 ps of setup at SS (``dram_wr_ready[3]`` to
+  ``u_channel_3.u_dram_queue.read_pointer[1]``), so it was not kept.
+
+Run S3 rebuilt S2's top from its routed database (build folder of S2)::
+
+   eco round 1 clock leaves: 781, means 537.8 to 711.4 ps around a median register arrival of 593.9 ps at SS; 93 delay buffers added, 44 registers moved from late leaves, 9 late leaves fed anew
+   eco round 3 setup: worst 0.4 ps at SS in the functional mode
+   clock slew: clock_gate_42_leaf_14 BUFx10_ASAP7_75t_R to BUFx12f_ASAP7_75t_R (88.2 ps at SS, 61.6 ps at TT at its slowest load)
+   eco_hold before: worst hold -28.3 ps at FF in both modes
+   eco_hold pads: 2184 on paths under 25 ps of setup at SS, in 819 chains; 722 removed, 1462 kept
+   eco_hold repair: 1037 cells changed or new, 2049 nets routed again
+   eco_hold: worst hold 6.6 ps at FF in both modes
+
+Eleven clock drivers were sized up over the three rounds. The project's flat
+timing on S3 (``make flat-timing``): setup at SS +2.4 ps (was -2.2), hold at
+FF +6.6 ps functional and +9.1 ps in shift, skew 57.4 ps at SS and 48.6 ps
+at FF. Sign-off's ``slack`` and ``clocks`` passed in a ``--only slack,clocks``
+run on S3's top (36 and 10 items). Sessions with SS and FF loaded and with FF
+alone, both on S3's final parasitics, read the same hold at FF on
+``read_data[136]``, ``[95]`` and ``[291]`` (+34.65, +27.55, +35.33 ps) and
+on the worst path (+6.60 ps). Why S1's ECO rounds read +3.4 ps where
+sign-off read -0.2 ps on ``dram_rd_data[95]`` was not found.
+
+Run S4 ran ``make signoff SIGNOFF_FLAGS=--record`` at 830b028 from an empty
+build folder, from 07:00 on this machine (15 cores, the sign-off runs at
+``-j 12``). The commits after 830b028 change documents and a comment only.
+Its top's final DEF equalled S3's byte for byte (SHA-256 ``be023f14...``),
+and its slices' sign-off figures equalled S2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup at SS, hold at FF
+     - notes
+   * - ``ecc_slice``
+     - PASS, 28 checks
+     - +95.3 ps, +8.4 ps
+     - utilization 52.19%, IR 0.17%
+   * - ``horsefly_ecc``
+     - PASS, 29 checks
+     - +13.2 ps, +6.0 ps
+     - clock slew at TT 51.5 ps (limit 60, 0 of 13,038 pins over), skew
+       60.3 ps, port skew 46.6 ps at SS, IR 1.30%, 71,114 placed cells
+   * - ``ecc_slice-eco``
+     - PASS, 29 checks
+     - +95.9 ps, +8.4 ps
+     - frozen: 11 items with 0 changes (ports, pins, pin order, outline,
+       placement, clock tree, base layers, V4, M5, V5, M6)
+   * - ``horsefly_ecc-eco``
+     - PASS, 30 checks
+     - +13.2 ps, +6.0 ps
+     - frozen: 27 items with 0 changes against the base top's DEF (ports,
+       netlist, clock tree, placement, pins, pin order, outline, base layers
+       and the 19 layers M1 to Pad); clock slew at TT 51.5 ps, IR 1.30%
+
+S4's own checks of the base revision (``make checks``) all pass: scan shift 0
+failures at both levels, SLVT share 0.1% (slice) and 7.5% (top), utilization
+52.2%, four-state power-up 0 unknown samples (RTL and netlist), idle power
+0.7% (slice) and 5.0% (top), flat timing setup at SS +2.4 ps, hold at FF
++6.6 ps (functional) and +9.1 ps (shift), skew 57.4 ps at SS and 48.6 ps at
+FF, spare cells 1.06% (slice) and 0.53% (top) with 0 misses. All 14
+bad-input cases failed their checks as expected. The base hand-off folders
+were written (15 files a level, sign-off PASS).
+The ECO revision's own checks (``make checks-eco``) were still running when
+this record was written: of them, the ECO slice's scan shift (0 failures),
+SLVT share (0.1%), utilization (52.2%) and idle power (0.7%), and the ECO
+top's scan shift (0 failures), SLVT share (7.5%) and four-state power-up (0
+unknown samples, RTL and netlist) had passed; the ECO top's idle power and
+flat timing, and the ECO hand-off folders, had no result yet.
+
+
 Not run or open
 ---------------
 
-- The base top is not signed off: TT clock slew on one leaf of channel 0's
-  read-data registers and the flat setup above, both after the top ECO
-  stage's hold margin. The ECO stage upsizes slow clock drivers against the
-  cells' 320 ps at SS, while sign-off holds clock pins to 60 ps at TT as
-  well, and only that corner failed (37 pins at 62.5 ps). The flat setup
-  miss is on the DRAM read-data inputs whose hold pads the margin added. The ECO top is the same layout, so the ECO
-  revision's top is not signed off either, and its whole run was not made.
-- No release run has been made. Release 1.1 needs the top mended, a
-  ``--record`` run of the top levels, and then one ``make signoff`` from an
-  empty build folder with ``--release``.
+- No release run of 1.1 has been made. ``--record`` in S4 wrote all four
+  levels' rows to ``runs/signoff.csv``; a release needs one ``make signoff
+  SIGNOFF_FLAGS=--release`` from an empty build folder, whose ``record``
+  check then compares with these rows.
+- The ECO revision's own checks of S4 had not all finished (see above).
 - The spare-cell check reads placed layouts (before the clock tree). On a
   routed slice its chain walk does not pass through hold delay cells, so it
   is not run there. The scan shift simulation covers the routed chains.
+- Why run S1's ECO rounds read +3.4 ps of hold on ``dram_rd_data[95]`` where
+  sign-off read -0.2 ps was not found.
 - The top's tree-stage attempt and the functional view for the route stage's
   repair were tried and not kept (``runs/horsefly_ecc_tree.rst``, runs K, L
   and M).
