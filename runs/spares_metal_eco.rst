@@ -262,12 +262,12 @@ failures at both levels, SLVT share 0.1% (slice) and 7.5% (top), utilization
 FF, spare cells 1.06% (slice) and 0.53% (top) with 0 misses. All 14
 bad-input cases failed their checks as expected. The base hand-off folders
 were written (15 files a level, sign-off PASS).
-The ECO revision's own checks (``make checks-eco``) were still running when
-this record was written: of them, the ECO slice's scan shift (0 failures),
+The ECO revision's own checks (``make checks-eco``) were stopped unfinished
+at the end of the session, S4 with them: of them, the ECO slice's scan shift (0 failures),
 SLVT share (0.1%), utilization (52.2%) and idle power (0.7%), and the ECO
 top's scan shift (0 failures), SLVT share (7.5%) and four-state power-up (0
 unknown samples, RTL and netlist) had passed; the ECO top's idle power and
-flat timing, and the ECO hand-off folders, had no result yet.
+flat timing, and the ECO hand-off folders, have no result.
 
 
 Not run or open

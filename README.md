@@ -65,7 +65,7 @@ SIGNOFF_FLAGS=--release` from an empty build folder.
   included (slice and top, 0 misses). All 14 bad-input cases failed their
   checks as expected. Of the ECO revision's own checks, scan shift, SLVT
   share, utilization, four-state power-up and the slice's idle power had
-  passed when this was written; the ECO top's idle power and flat timing had
+  passed; the ECO top's idle power and flat timing were stopped unfinished and had
   no result yet, so they are open.
 - The ECO top's DEF is written anew from the base top's and names its
   revision in a comment line. Without it the two files are equal byte for
