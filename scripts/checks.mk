@@ -149,16 +149,24 @@ check-spares check-spares-top:
 	$(call check,$(CHECKS)/spares_$(CHECK_LEVEL).log,env CHECK_DEF=$(SPARES_DEF) CHECK_LEVEL=$(CHECK_LEVEL) \
 	  CHECK_LEFS="$(abstracts_$(CHECK_LEVEL))" $(OPENROAD) -no_init -exit scripts/check_spares.tcl)
 
-# all checks at both levels; the Makefile may include this file already
+# all checks at both levels; the Makefile may include this file already. The cell models are made first;
+# then the slice's checks run one at a time beside the top's, which run two at a time (each check uses up
+# to 4 threads, so at most 12 at once). The top's idle power, two gate-level bench runs of about 50
+# minutes, is the longest. Each check writes into a folder of its own. The target fails when either
+# level's checks fail.
 checks_make := $(MAKE) -f Makefile $(if $(shell grep -s '^include scripts/checks.mk' Makefile),,-f scripts/checks.mk)
-checks:
-	$(checks_make) -k CHECK_LEVEL=ecc_slice scan-shift slvt-share utilization idle-power check-spares
-	$(checks_make) -k CHECK_LEVEL=horsefly_ecc scan-shift slvt-share four-state-rtl four-state-netlist idle-power flat-timing \
-	  check-spares
+# $(call both_levels,SETTINGS,SLICE_CHECKS,TOP_CHECKS)
+both_levels = $(checks_make) -k --output-sync=target CHECK_LEVEL=ecc_slice $(1) $(2) & slice=$$!; \
+	$(checks_make) -k -j2 --output-sync=target CHECK_LEVEL=horsefly_ecc $(1) $(3) && top=0 || top=$$?; \
+	wait $$slice && slice=0 || slice=$$?; \
+	if [ $$slice -ne 0 ] || [ $$top -ne 0 ]; then echo "$@: slice checks status $$slice, top checks status $$top"; exit 1; fi
+checks: $(CELL_MODELS)
+	$(call both_levels,,scan-shift slvt-share utilization idle-power check-spares,\
+	  scan-shift slvt-share four-state-rtl four-state-netlist idle-power flat-timing check-spares)
 
 # the same checks on the ECO revision: the ECO slice under the base top, with the patched sources
 eco_checks := CHECKS=build/checks_eco DESIGN_DIR=build/eco/designs SLICE_BUILD=build/ecc_slice_eco
 checks-eco:
-	$(checks_make) -k CHECK_LEVEL=ecc_slice $(eco_checks) scan-shift slvt-share utilization idle-power
-	$(checks_make) -k CHECK_LEVEL=horsefly_ecc $(eco_checks) scan-shift slvt-share four-state-rtl four-state-netlist \
-	  idle-power flat-timing
+	$(checks_make) $(eco_checks) build/checks_eco/cells/cells.v
+	$(call both_levels,$(eco_checks),scan-shift slvt-share utilization idle-power,\
+	  scan-shift slvt-share four-state-rtl four-state-netlist idle-power flat-timing)
