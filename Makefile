@@ -231,12 +231,34 @@ include scripts/checks.mk
 include tests/cases/cases.mk
 
 # Whole sign-off from a clean checkout: both revisions to GDS and hand-off views, the sign-off command
-# whole at each level (base slice, base top, ECO slice, ECO top), then the project's own checks of each
+# whole at each level (base slice, base top, ECO slice, ECO top), the project's own checks of each
 # revision, the bad-input cases of those checks, and the hand-off folders. A top's run needs its
 # slice's run to have passed. A failed step does not stop the steps after it; the target fails at the
 # end if any step did.
+#
+# make signoff runs the base levels' layouts and sign-off, then the ECO slice, and then two branches side
+# by side: the ECO revision's sign-off runs (one whole run at a time, as before) and the own checks of
+# both revisions with the bad-input cases. The own checks of the ECO revision read the ECO slice under
+# the base top, so they need no ECO sign-off. Each branch writes its log into build/ and the log is
+# shown when both have ended; the hand-off folders come last. One after another the steps took about
+# 5.5 hours on run S4, of which the own checks were 2.5.
 .PHONY: signoff-base signoff-eco signoff-base-steps signoff-eco-steps
-signoff: signoff-base-steps signoff-eco-steps
+signoff:
+	@mkdir -p build && rm -f build/signoff_failed
+	$(MAKE) LEVEL=ecc_slice final views || touch build/signoff_failed
+	$(MAKE) signoff-slice || touch build/signoff_failed
+	$(MAKE) signoff-top || touch build/signoff_failed
+	$(MAKE) top-views || touch build/signoff_failed
+	$(MAKE) eco-final eco-views eco-equivalence || touch build/signoff_failed
+	{ $(MAKE) signoff-slice-eco || touch build/signoff_failed; \
+	  $(MAKE) signoff-top-eco || touch build/signoff_failed; \
+	  $(MAKE) eco-top-views || touch build/signoff_failed; } > build/signoff_branch_eco.log 2>&1 & \
+	{ $(MAKE) checks || touch build/signoff_failed; \
+	  $(MAKE) checks-eco || touch build/signoff_failed; \
+	  $(MAKE) -j2 check-cases || touch build/signoff_failed; } > build/signoff_branch_checks.log 2>&1; \
+	wait; cat build/signoff_branch_eco.log build/signoff_branch_checks.log
+	$(MAKE) handoff-base || touch build/signoff_failed
+	$(MAKE) handoff-eco || touch build/signoff_failed
 	@if [ -e build/signoff_failed ]; then echo "make signoff: a step failed (see above)"; exit 1; fi
 
 signoff-base signoff-eco: signoff-%: signoff-%-steps
