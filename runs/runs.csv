@@ -53,3 +53,7 @@ spares_s4,ecc_slice,signoff,95.3,0,8.4,,0,9202,52.19,830b028
 spares_s4,ecc_slice_eco,signoff,95.9,0,8.4,,0,9202,52.19,830b028
 spares_s4,horsefly_ecc,signoff,13.2,0,6.0,,0,155521,83.54,830b028
 spares_s4,horsefly_ecc_eco,signoff,13.2,0,6.0,,0,155521,83.54,830b028
+release_r1,ecc_slice,signoff,95.3,0,8.4,,0,9202,52.19,2e6909d
+release_r1,ecc_slice_eco,signoff,95.9,0,8.4,,0,9202,52.19,2e6909d
+release_r1,horsefly_ecc,signoff,13.2,0,6.0,,0,155521,83.54,2e6909d
+release_r1,horsefly_ecc_eco,signoff,13.2,0,6.0,,0,155521,83.54,2e6909d

@@ -273,11 +273,11 @@ flat timing, and the ECO hand-off folders, have no result.
 Not run or open
 ---------------
 
-- No release run of 1.1 has been made. ``--record`` in S4 wrote all four
-  levels' rows to ``runs/signoff.csv``; a release needs one ``make signoff
-  SIGNOFF_FLAGS=--release`` from an empty build folder, whose ``record``
-  check then compares with these rows.
-- The ECO revision's own checks of S4 had not all finished (see above).
+- Run S4 was not a release run. The release run of 1.1 (run R1, ``--release``
+  at 2e6909d) is recorded in ``runs/release_1_1.rst``; its ``record`` checks
+  compared with S4's rows and passed at all four levels.
+- S4's ECO-revision own checks had not all finished (see above); run R1 ran
+  all of them, and they passed.
 - The spare-cell check reads placed layouts (before the clock tree). On a
   routed slice its chain walk does not pass through hold delay cells, so it
   is not run there. The scan shift simulation covers the routed chains.

@@ -40,33 +40,28 @@ release 1.0, check out cf535b9 in a fresh clone, link `build` to an empty
 folder, and run `make signoff SIGNOFF_FLAGS=--release`. Its ECO revision adds
 74 cells a slice, so it needs base-layer masks of its own.
 
-**Release 1.1** (spare cells and the metal-only ECO) is built and signed off
-at all four levels, but it is not released: its release run has not been
-made. The figures come from run S4 (`runs/spares_metal_eco.rst`): one `make
-signoff SIGNOFF_FLAGS=--record` at 830b028 from an empty build folder. The
-commits after 830b028 change documents, records and a comment only. Report
-excerpts are in `runs/spares_signoff.txt`. A release needs one `make signoff
-SIGNOFF_FLAGS=--release` from an empty build folder.
+**Release 1.1** (spare cells and the metal-only ECO) is the commit that
+adds `runs/release_1_1.rst`, whose records describe it. Its figures come
+from run R1 (`runs/release_1_1.rst`): one `make signoff SIGNOFF_FLAGS=--release` at 2e6909d in a worktree with an
+empty build folder, 239 minutes on 15 cores. Report excerpts are in
+`runs/release_1_1_signoff.txt`; the sign-off records of the runs before it are
+in `runs/spares_metal_eco.rst`.
 
-- `SIGNOFF PASS` at all four levels in S4: `ecc_slice` (28 checks),
-  `horsefly_ecc` (29), `ecc_slice-eco` (29) and `horsefly_ecc-eco` (30).
-- The ECO slice's frozen table holds ports, pins, pin order, outline,
-  placement, clock tree and base layers, and V4, M5, V5 and M6, with no
-  exception: 0 cells added, moved, resized or removed, and 136 nets rerouted
-  on M1 to M4. The ECO top's table (27 items: netlist, clock tree,
-  placement, pins, pin order, outline, base layers and all 19 layers against
-  the base top's DEF) passed with 0 changes.
-- The top was mended after run S2, which had failed sign-off's clock slew at
-  TT (62.5 ps) and the project's flat setup (-2.2 ps): the top ECO stage now
-  sizes clock drivers against 60 ps at TT as well, and a new stage
-  (`top-eco-hold`) takes out surplus hold pads on setup-thin paths and
-  repairs hold once with setup at SS guarding it (830b028, d2afa8e).
-- Own checks of the base revision in S4: all pass, the spare-cell check
-  included (slice and top, 0 misses). All 14 bad-input cases failed their
-  checks as expected. Of the ECO revision's own checks, scan shift, SLVT
-  share, utilization, four-state power-up and the slice's idle power had
-  passed; the ECO top's idle power and flat timing were stopped unfinished and had
-  no result yet, so they are open.
+- `SIGNOFF PASS` at all four levels in R1, each report with `release: true`
+  and `record` comparing with run S4's rows: `ecc_slice` (29 checks),
+  `horsefly_ecc` (30), `ecc_slice-eco` (30) and `horsefly_ecc-eco` (31).
+- The ECO revision is metal-only by sign-off's frozen check: the ECO slice's
+  table holds ports, pins, pin order, outline, placement, clock tree, base
+  layers, V4, M5, V5 and M6 against the spared base's DEF, with no
+  exception (11 items, 0 changes; 0 cells added, moved, resized or removed,
+  136 nets rerouted on M1 to M4). The ECO top's table (27 items: netlist,
+  clock tree, placement, pins, pin order, outline, base layers and all 19
+  layers against the base top's DEF) passed with 0 changes.
+- Own checks of both revisions in R1: all 50 figures pass, the
+  spare-cell check included (slice and top, 0 misses). All 14 bad-input
+  cases failed their checks as expected. The hand-off folders of both
+  revisions were written (`build/handoff/base` and `build/handoff/eco`,
+  15 files a level, each with a sign-off verdict of PASS).
 - The ECO top's DEF is written anew from the base top's and names its
   revision in a comment line. Without it the two files are equal byte for
   byte, and sign-off refuses a start that equals the layout.
@@ -74,17 +69,20 @@ SIGNOFF_FLAGS=--release` from an empty build folder.
   stage's repair were each tried once and not kept (runs L and M in
   `runs/horsefly_ecc_tree.rst`). Global-route timing of the top still reads
   about -150 ps, and its post-route ECO stages still close it.
-- CI (`.ci/run` from a clean clone with an empty HOME) last passed at
-  999577e; the later changes touch the top's layout stages, which CI does
-  not run.
+- CI (`.ci/run` from a clean clone with an empty HOME) passed at 2e6909d,
+  the release run's commit (988 s on seven cores beside the run's last own
+  checks).
 
-`signoff/pending` is empty.
+`signoff/pending` is empty: no target is open in either revision. What
+was not run or is not understood (the top's global-route timing, one hold
+reading of an earlier run, the ECO top's view insertion delay) is listed in
+`runs/release_1_1.rst`, "Not run or open".
 
-| target (specification) | limit | base revision 1.1 | ECO revision 1.1 | state |
+| target (specification) | limit | base revision 1.1 (run R1) | ECO revision 1.1 (run R1) | state |
 |---|---|---|---|---|
-| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice +95.3 ps, top +13.2 ps, flat +2.4 ps | slice +95.9 ps, top +13.2 ps; flat not yet run | met |
-| hold at FF, 8 ps uncertainty | 0 ps | slice +8.4 ps, top +6.0 ps, flat +6.6 ps | slice +8.4 ps, top +6.0 ps | met |
-| clock slew | 60 ps | top 51.5 ps at TT, 0 of 13,038 pins over | top 51.5 ps | met |
+| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice +95.3 ps, top +13.2 ps, flat +2.4 ps | slice +95.9 ps, top +13.2 ps, flat +4.3 ps | met |
+| hold at FF, 8 ps uncertainty | 0 ps | slice +8.4 ps, top +6.0 ps, flat +6.6 ps | slice +8.4 ps, top +6.0 ps, flat +6.6 ps | met |
+| clock slew | 60 ps | top 51.5 ps at TT, 0 of 13,038 pins over | top 51.5 ps at TT | met |
 | `clk_reg` 100 MHz, modes func and shift | 0 ps | shift setup at SS +5.71 ns (top), +5.69 ns flat | as base | met |
 | outline 2:1, channels at most 12 um | 2:1, 12 um | 613.44 x 306.72 um (188,154 um2), slice 18,210 um2, unchanged | the same | met |
 | slice utilization | 52% | 52.19% (sign-off), 52.2% (own check), spares included | the same | met |
@@ -93,8 +91,8 @@ SIGNOFF_FLAGS=--release` from an empty build folder.
 | ECO cells added and moved | 200 a slice | | 0 added, 0 moved, 0 resized, 0 removed | met |
 | ECO layers | metal and vias only | | M1 to M4 and V1 to V3 changed; V4, M5, V5, M6 and the base layers unchanged (frozen) | met |
 | SLVT share | 28% | slice 0.1%, top 7.5% | slice 0.1%, top 7.5% | met |
-| `clk_core` skew across the hierarchy | 100 ps | 57.4 ps at SS, 48.6 ps at FF (flat); sign-off's slice 25.0 ps, top 60.3 ps | sign-off's top 60.3 ps; flat not yet run | met |
-| standard-cell idle power against workload | 15% | top 5.0%, slice 0.7% | slice 0.7%; top not yet run | met for the base |
+| `clk_core` skew across the hierarchy | 100 ps | 57.4 ps at SS, 48.6 ps at FF (flat); sign-off's slice 25.0 ps, top 60.3 ps | 57.3 ps at SS, 48.6 ps at FF (flat); sign-off's slice 24.9 ps, top 60.3 ps | met |
+| standard-cell idle power against workload | 15% | top 5.0%, slice 0.7% | slice 0.7%, top 4.9% | met |
 | static IR drop, 2.0% top and 1.0% slice | 2.0%, 1.0% | top 1.30%, slice 0.17% | top 1.30%, slice 0.17% | met |
 | throughput, sustained workload | 102.4 B/cycle | 121.54 B/cycle | 122.07 B/cycle | met |
 | cells | about 13,000 a slice, 27,000 top | 13,329 a slice synthesized and 163 spares, 26,978 top synthesized and 225 spares | 13,392 a slice synthesized | met |
@@ -137,7 +135,12 @@ bad-input cases of those checks, and the hand-off folders
 `doc/integration.rst`). `make signoff-base` and `make signoff-eco` run its two
 halves. A failed step does not stop the steps after it; the target fails at
 the end. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
-`SIGNOFF_FLAGS=--release` applies the release bars.
+`SIGNOFF_FLAGS=--release` applies the release bars. After the base levels
+and the ECO slice, `make signoff` runs the ECO revision's sign-off (one
+whole sign-off run on the machine at a time) beside the own checks of both
+revisions and their bad-input cases, each branch logging to
+`build/signoff_branch_*.log`. Start no other sign-off run while it goes: the
+Makefile refuses to start a whole run beside another, and the step fails.
 
 Single stages are `make synth | floorplan | place | cts | route | final |
 views LEVEL=ecc_slice`, `make top-synth | top-floorplan | top-place |
@@ -149,8 +152,8 @@ and 60 ps at TT, clock leaf balance, new mids for far late leaves, then only
 the changed nets routed again); `top-eco-hold` follows it (surplus hold pads
 on setup-thin paths taken out, then one hold repair with setup at SS
 guarding it). Each stage is redone when the content of its inputs changes.
-Release 1.0's run took 179 minutes on 15 cores, one whole sign-off run at a
-time.
+Release 1.0's run took 179 minutes on 15 cores, and release 1.1's 239
+(with both revisions spared and the ECO's own checks and sign-off side by side).
 
 The project needs the machine's `signoff` command (its sign-off), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, OpenSTA, KLayout,
