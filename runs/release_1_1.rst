@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 holds both revisions of the block with spare cells in the base
+Release 1.1 is commit 0f275c0, which adds this record. It holds both revisions of the block with spare cells in the base
 at both levels, and the ECO revision as a metal-only change of the routed
 base slice (``runs/spares_metal_eco.rst``). It rests on one run of ``make
 signoff SIGNOFF_FLAGS=--release`` at 2e6909d (run R1), in a worktree with an
