@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 0f275c0, which adds this record. It holds both revisions of the block with spare cells in the base
-at both levels, and the ECO revision as a metal-only change of the routed
+Release 1.1 is commit 0f275c0, which adds this record. It holds both
+revisions of the block with spare cells in the base at both levels, and the ECO revision as a metal-only change of the routed
 base slice (``runs/spares_metal_eco.rst``). It rests on one run of ``make
 signoff SIGNOFF_FLAGS=--release`` at 2e6909d (run R1), in a worktree with an
 empty build folder, started at 13:36 and ended at 17:35 (239 minutes

@@ -42,7 +42,7 @@ folder, and run `make signoff SIGNOFF_FLAGS=--release`. Its ECO revision adds
 
 **Release 1.1** (spare cells and the metal-only ECO) is commit 0f275c0,
 whose records describe it. To rebuild it, check out 2e6909d (the commits up
-to 0f275c0 add records only) in a fresh clone, link `build` to an empty
+to 0f275c0 add records and their excerpt script only) in a fresh clone, link `build` to an empty
 folder, and run `make signoff SIGNOFF_FLAGS=--release`. Its figures come
 from run R1 (`runs/release_1_1.rst`): one `make signoff SIGNOFF_FLAGS=--release` at 2e6909d in a worktree with an
 empty build folder, 239 minutes on 15 cores. Report excerpts are in
