@@ -1,22 +1,23 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 0f275c0, which adds this record. It holds both
-revisions of the block with spare cells in the base at both levels, and the ECO revision as a metal-only change of the routed
-base slice (``runs/spares_metal_eco.rst``). It rests on one run of ``make
-signoff SIGNOFF_FLAGS=--release`` at 2e6909d (run R1), in a worktree with an
-empty build folder, started at 13:36 and ended at 17:35 (239 minutes
-on 15 cores). The run built both revisions, ran the sign-off command whole
-with the release bars on each of the four configurations, one at a time,
-the project's own checks of both revisions, the bad-input cases of those
-checks, and the hand-off folders of both revisions. The release bars allow
-nothing open, and ``record`` compared each level's figures with
-``runs/signoff.csv``, which holds run S4's rows (``--record`` at 830b028).
-Between 830b028 and 2e6909d the commits change documents, records, a
-comment, and the order in which ``make signoff`` runs its steps (below);
-no layout script, constraint or RTL file changed. The final DEFs of the
-base slice, the base top and the ECO slice are equal byte for byte to run
-S4's (SHA-256 f5decf73..., be023f14... and 5ae98b0f...).
+Release 1.1 is commit 0f275c0, which adds this record. It holds both revisions
+of the block with spare cells in the base at both levels, and the ECO revision
+as a metal-only change of the routed base slice
+(``runs/spares_metal_eco.rst``). It rests on one run of ``make signoff
+SIGNOFF_FLAGS=--release`` at 2e6909d (run R1), in a worktree with an empty
+build folder, started at 13:36 and ended at 17:35 (239 minutes on 15 cores).
+The run built both revisions, ran the sign-off command whole with the release
+bars on each of the four configurations, one at a time, the project's own
+checks of both revisions, the bad-input cases of those checks, and the
+hand-off folders of both revisions. The release bars allow nothing open, and
+``record`` compared each level's figures with ``runs/signoff.csv``, which
+holds run S4's rows (``--record`` at 830b028). Between 830b028 and 2e6909d the
+commits change documents, records, a comment, and the order in which ``make
+signoff`` runs its steps (below); no layout script, constraint or RTL file
+changed. The final DEFs of the base slice, the base top and the ECO slice are
+equal byte for byte to run S4's (SHA-256 f5decf73..., be023f14... and
+5ae98b0f...).
 
 ::
 

@@ -40,12 +40,13 @@ release 1.0, check out cf535b9 in a fresh clone, link `build` to an empty
 folder, and run `make signoff SIGNOFF_FLAGS=--release`. Its ECO revision adds
 74 cells a slice, so it needs base-layer masks of its own.
 
-**Release 1.1** (spare cells and the metal-only ECO) is commit 0f275c0,
-whose records describe it. To rebuild it, check out 2e6909d (the commits up
-to 0f275c0 add records and their excerpt script only) in a fresh clone, link `build` to an empty
-folder, and run `make signoff SIGNOFF_FLAGS=--release`. Its figures come
-from run R1 (`runs/release_1_1.rst`): one `make signoff SIGNOFF_FLAGS=--release` at 2e6909d in a worktree with an
-empty build folder, 239 minutes on 15 cores. Report excerpts are in
+**Release 1.1** (spare cells and the metal-only ECO) is commit 0f275c0, whose
+records describe it. To rebuild it, check out 2e6909d (the commits up to
+0f275c0 add records and their excerpt script only) in a fresh clone, link
+`build` to an empty folder, and run `make signoff SIGNOFF_FLAGS=--release`.
+Its figures come from run R1 (`runs/release_1_1.rst`): one `make signoff
+SIGNOFF_FLAGS=--release` at 2e6909d in a worktree with an empty build folder,
+239 minutes on 15 cores. Report excerpts are in
 `runs/release_1_1_signoff.txt`; the sign-off records of the runs before it are
 in `runs/spares_metal_eco.rst`.
 
