@@ -4,7 +4,7 @@
 #   make cts | route | final | views    the slice from its placed database to GDS and hand-off views
 #   make slice-place    the slice from RTL to a placed database
 #   make signoff-slice  the whole sign-off run of the routed slice
-#   make ci             the slice flow with its checks, for continuous integration (ci-slice)
+#   make ci             the slice flow with its checks, and the function and early runs of both revisions
 #
 # A stage runs again when the content of its inputs changes, not their dates: each stage depends on a
 # stamp that holds the hashes of its inputs and settings, and the stamp is rewritten only when they differ.
@@ -191,8 +191,9 @@ equivalence: $(BUILD)/placed.odb
 	  > $(BUILD)/equivalence.log 2>&1 || { tail -5 $(BUILD)/equivalence.log; exit 1; }
 	tail -1 $(BUILD)/equivalence.log
 
-# continuous integration: the slice through placement, its checks, and the placed netlist against the RTL
-ci: ci-function ci-slice ci-early
+# continuous integration: the slice through placement, its checks, and the placed netlist against the RTL;
+# the function and early constraint runs of both levels of both revisions (ci-eco in flow/eco.mk)
+ci: ci-function ci-slice ci-early ci-eco
 
 # bench, coverage and mutants of both levels on the RTL
 ci-function:

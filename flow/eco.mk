@@ -1,6 +1,7 @@
 # ECO revision: check inversion
 #
-#   make eco-src      the base sources copied to build/eco/src with the patches in eco/ applied
+#   make eco-src      the base sources copied to build/eco/src with the patches in eco/ applied, each hunk
+#                     exactly where it stands (no fuzz, no offset), so that a base change under a hunk stops
 #
 # Included by the Makefile. The base revision's sources stay as they are, so that make still rebuilds
 # the base database; the ECO revision reads only the patched copy.
@@ -20,7 +21,11 @@ $(ECO_SRC)/done: $(ECO)/src.stamp
 	rm -rf $(ECO_SRC) $(ECO)/designs
 	mkdir -p $(ECO_SRC) $(ECO)/designs
 	tar -cf - $(ECO_BASE_FILES) | tar -xf - -C $(ECO_SRC)
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO)/patch.log 2>&1 \
+	    || { cat $(ECO)/patch.log; echo "$$patch does not apply without fuzz"; exit 1; }; \
+	  if grep -q 'offset\|fuzz' $(ECO)/patch.log; then cat $(ECO)/patch.log; echo "$$patch applies only at an offset"; exit 1; fi; \
+	done
 	python3 scripts/eco_designs.py $(ECO_SRC) $(ECO)/designs
 	touch $@
 
@@ -187,3 +192,23 @@ handoff-eco:
 	  build/signoff/horsefly_ecc-eco/report.json build/checks_eco/power_horsefly_ecc/power.log
 
 handoff: handoff-base handoff-eco
+
+# continuous integration of the ECO revision, as ci-function and ci-early do for the base: bench, coverage
+# and mutants of both levels on the patched sources, and the constraints of both levels in every mode and
+# corner, the slice on its synthesized netlist and the top on a netlist whose slices are black boxes
+.PHONY: ci-eco ci-eco-function ci-eco-early
+ci-eco: ci-eco-function ci-eco-early
+
+ci-eco-function: eco-src
+	signoff run signoff/ecc_slice_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/ecc_slice_eco_function
+	signoff run signoff/horsefly_ecc_eco.toml --only lock,design,bench,coverage,mutants \
+	  --out build/ci/horsefly_ecc_eco_function
+
+ECO_EARLY := build/horsefly_ecc_eco/early
+ci-eco-early: $(ECO_SLICE)/synth.v
+	signoff run signoff/ecc_slice_eco.toml --early $(ECO_SLICE)/synth.v --out build/ci/ecc_slice_eco_early
+	mkdir -p $(ECO_EARLY)
+	$(call synthesize_top,horsefly_ecc,constraints/horsefly_ecc_func.sdc,$(ECO_EARLY)/synth.v,$(ECO_EARLY)/stages,-,\
+	  $(addprefix $(ECO_SRC)/,$(TOP_RTL) rtl/ecc_slice.sv)) > $(ECO_EARLY)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_EARLY)/synth.log; exit 1; }
+	signoff run signoff/horsefly_ecc_eco.toml --early $(ECO_EARLY)/synth.v --out build/ci/horsefly_ecc_eco_early
