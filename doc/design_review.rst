@@ -98,8 +98,8 @@ by their plusarg (``+test=NAME``).
      - The ECO adds one XOR2 at the array output, 46 to 58 ps at SS with
        derate, which is more than the 40 ps reserve.
      - minor
-     - At least 60 ps of setup slack is kept on the array output registers
-       in the base revision.
+     - Routed setup slack is kept on the array output registers in the base
+       revision, at least 90 ps since P2.
      - Routed timing of those registers in the slice's final stage (+214.9
        ps at SS in run D of the first pass); the functional ECO's sign-off
        is still to come
@@ -249,8 +249,11 @@ by their plusarg (``+test=NAME``).
        nothing can be resized in a metal-only change.
      - minor
      - The floor is raised to 90 ps in the spared base.
-     - the routed slack of the array output registers in the ECO stage's
-       log, before and after (``runs/ecc_slice_spares.rst``)
+     - the own check ``array-reserve`` (figure
+       ``array_output_setup_reserve_ss_ps``, bound 90 ps) on the routed base
+       slice at SS in ``make checks``, with its bad-input case
+       ``array_reserve_delay_chain``; the routed slack before and after in
+       the ECO stage's log (``runs/ecc_slice_spares.rst``)
    * - P3
      - The top's spare flops on the controllers' leaves and on ``clk_reg``
        are clocked in idle, so a claim that idle power is unchanged rests on

@@ -43,7 +43,9 @@ report_design_area
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/placed_paths.rpt
 report_checks -path_delay max -format end -group_path_count 40 -digits 1 >> $build/placed_paths.rpt
 
-# The array output registers keep at least 60 ps for the XOR that the check inversion will add.
+# The array output registers keep the specification's reserve of 90 ps of routed setup slack for the XNOR
+# that the ECO revision adds; this prints their slack, and the own check array-reserve holds the bound
+# on the routed slice.
 set array_outputs [get_pins -hierarchical {*u_lane.check_2*/D *u_lane.syndrome_2*/D *u_lane.*code_2*/D} -quiet]
 if {![llength $array_outputs]} {
   error "no array output registers found"

@@ -14,7 +14,9 @@ proc report_stage {stage corners} {
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build/${stage}_paths.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $build/${stage}_paths.rpt
 
-  # The array output registers keep at least 60 ps for the XOR that the check inversion will add.
+  # The array output registers keep the specification's reserve of 90 ps of routed setup slack for the XNOR
+  # that the ECO revision adds; this prints their slack, and the own check array-reserve holds the bound
+  # on the routed slice.
   set array_outputs [get_pins -hierarchical {*u_lane.check_2*/D *u_lane.syndrome_2*/D}]
   report_checks -to $array_outputs -path_delay max -format end -group_path_count 3 -digits 1
   report_array_density

@@ -24,7 +24,7 @@ abstracts_horsefly_ecc := $(SLICE_LEF)
 slice_spefs_horsefly_ecc := $(foreach slice,0 1 2 3 4 5 6 7,u_slice_$(slice) $(SLICE_BUILD)/final.spef)
 
 .PHONY: checks checks-eco scan-shift four-state-rtl four-state-netlist slvt-share utilization idle-power flat-timing clock-skew \
-  delay-cells clock-census
+  delay-cells clock-census array-reserve
 
 # $(call check,LOG,COMMAND): runs COMMAND into LOG and shows its figures; fails when COMMAND fails or
 # times out, when a figure fails, and when there is no figure
@@ -151,6 +151,15 @@ delay-cells:
 	$(call check,$(CHECKS)/delay_cells.log,env DELAY_CELLS_NETLIST=$(DELAY_CELLS_NETLIST) DELAY_CELLS_DESIGN=horsefly_ecc \
 	  DELAY_CELL_LIMIT=$(DELAY_CELL_LIMIT) CHECK_LEFS="$(SLICE_LEF)" $(OPENROAD) -no_init -exit scripts/delay_cells.tcl)
 
+# routed setup slack of the base slice's 64 array output registers at SS, against the specification's
+# reserve of 90 ps, which the ECO revision's spare XNORs spend
+RESERVE_NETLIST ?= $(SLICE_BUILD)/final.v
+RESERVE_SPEF ?= $(SLICE_BUILD)/final.spef
+array-reserve:
+	$(call present,$(RESERVE_NETLIST) $(RESERVE_SPEF))
+	$(call check,$(CHECKS)/array_reserve.log,env RESERVE_NETLIST=$(RESERVE_NETLIST) RESERVE_SPEF=$(RESERVE_SPEF) \
+	  RESERVE_REPORT=$(CHECKS)/array_reserve.txt $(STA) -no_init -no_splash -threads 4 -exit scripts/array_reserve.tcl)
+
 # clk_core arrivals over both levels and the top's own cells, one session a corner; figures without a bound
 CENSUS_NETLISTS ?= $(FLAT_NETLISTS)
 CENSUS_SPEF ?= $(FLAT_SPEF)
@@ -199,7 +208,7 @@ both_levels = $(checks_make) -k --output-sync=target CHECK_LEVEL=ecc_slice $(1) 
 	wait $$slice && slice=0 || slice=$$?; \
 	if [ $$slice -ne 0 ] || [ $$top -ne 0 ]; then echo "$@: slice checks status $$slice, top checks status $$top"; exit 1; fi
 checks: $(CELL_MODELS)
-	$(call both_levels,,scan-shift slvt-share utilization idle-power check-spares check-spares-final,\
+	$(call both_levels,,scan-shift slvt-share utilization idle-power check-spares check-spares-final array-reserve,\
 	  scan-shift slvt-share four-state-rtl four-state-netlist idle-power flat-timing delay-cells check-spares \
 	  check-spares-final)
 
