@@ -68,8 +68,9 @@ by their plusarg (``+test=NAME``).
        the logic clears, and a line is taken and lost. ``dram_rd_ready``
        likewise.
      - serious
-     - The ready outputs fall in the cycle in which the synchronized reset
-       asserts, before the logic behind them clears.
+     - The ready outputs fall in the cycle in which the channel's registered
+       copy of the synchronized reset asserts, before the logic behind them
+       clears.
      - ``resets``, each domain alone in mid-traffic with valid high through
        the reset edge, and an access in the first cycle after each reset
    * - R6
@@ -167,8 +168,9 @@ by their plusarg (``+test=NAME``).
        same request again after the reset, and neither outcome is defined.
      - serious
      - A core-side flag set by the core reset is acknowledged by the register
-       side in a four-phase exchange. The open request ends with
-       ``reg_error`` high, and firmware reloads staging and repeats it.
+       side in a four-phase exchange. A request still open when the
+       register side sees the flag ends with ``reg_error`` high, and firmware
+       reloads staging and repeats it.
      - ``resets``, with a core reset at each cycle of a register request
    * - R17
      - Both resets at their minimum length at power-up, from a random state.

@@ -14,7 +14,8 @@ Clocks and resets
 ``clk_core`` (1.0 GHz) enters at the middle of the north edge and
 ``clk_reg`` (100 MHz, asynchronous to ``clk_core``) on the west edge. The
 block's clock insertion delay is in its Liberty view, so the chip's tree can be
-balanced to it. Both clocks run at 10 ns in the ``shift`` mode.
+balanced to it. Both clocks run at 10 ns in the ``shift`` mode. ``clk_reg``
+may stop while ``reg_req`` and ``reg_ack`` are low.
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and may assert and release at
 any time, alone or together. Each must stay asserted for at least 10 cycles of
@@ -38,11 +39,12 @@ Register port and firmware
 Firmware uses the four-phase handshake on ``clk_reg``: it raises ``reg_req``
 with the fields set, waits for ``reg_ack``, drops ``reg_req`` and waits for
 ``reg_ack`` to fall. A request that ends with ``reg_error`` high was not
-carried out. Apart from a bad address, that happens only when a core reset
-cuts the request. Firmware then repeats it, and before repeating a ``COMMIT`` it reloads the staging words, because the
-staging register is undefined after a core reset. A commit cut by the reset
-may have written some channels and not others, so the repeat is needed even
-if the old table entry looks unchanged.
+carried out, unless a core reset cut it. It then may have been, for a
+``COMMIT`` in some channels only. Apart from a bad address, a write to a
+read-only register or a ``COMMIT`` target above 4, only a core reset gives
+the error. Firmware then repeats the request, and before repeating a
+``COMMIT`` it reloads the staging words. The repeat is needed even if the old
+table entry looks unchanged.
 
 The tables hold unknown words after power-up, and a scan test can change
 them. Firmware loads every variant in use and every region-map entry before

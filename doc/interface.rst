@@ -42,7 +42,8 @@ Clocks and resets
 
 Each reset is synchronized in its own domain. The minimum assertion is 10
 cycles of the domain's clock (10 ns for ``rst_core_n``, 100 ns for
-``rst_reg_n``), with the clock running.
+``rst_reg_n``), with the clock running. ``clk_reg`` may stop while ``reg_req``
+and ``reg_ack`` are low.
 
 Data ports
 ----------
@@ -181,8 +182,9 @@ k with ``perm[k] = s``, and zero if there is none. The data bytes of the read
 line are logical symbols 0 to 7. The syndrome is the check bits computed from
 those data bytes XORed with the received check bits (logical symbols 8 and 9).
 A nonzero syndrome in any of the line's four codewords sets ``unit_rd_poison``
-for the line and counts one poisoned line. The data is delivered as received
-either way.
+for the line and counts one poisoned line. A poisoned line is counted at the
+edge at which it enters the unit read output. The data is delivered as
+received either way.
 
 The mapping is defined for every table content, so a bad table never produces
 an unknown value at an output.
@@ -210,11 +212,12 @@ in order.
 ``dram_rd_ready`` is low only while the core is in reset (see below) or the
 channel is stalled. The channel stalls when the unit read output holds two
 lines (its output register and one skid entry) that the unit has not taken.
-It stalls from the cycle after the second line arrives, and stops stalling
-from the cycle after one of them is taken. While stalled, no line of that
-channel moves in either direction, so a stall delays writes as well. The unit
-must keep ``unit_rd_ready`` high while it has read returns outstanding, since
-the DRAM controller schedules reads against the fixed delay.
+It stalls from the edge at which the second line arrives to the edge at which
+the unit takes one of them. While stalled, no line enters the channel or moves
+along its pipeline, so a stall delays writes as well. The write queue still
+delivers to ``dram_wr_data``. The unit must keep ``unit_rd_ready`` high while
+it has read returns outstanding, since the DRAM controller schedules reads
+against the fixed delay.
 
 ``unit_wr_ready`` is low while:
 
@@ -232,8 +235,9 @@ queue's registers through a six-way select whose control is a register, not
 from a single register; it does not change while ``dram_wr_valid`` is low. ``unit_wr_ready`` depends only on
 registers, never on an input in the same cycle.
 
-The throughput at full use is one transfer a channel a cycle, 32 data bytes,
-so 128 data bytes a cycle for the block.
+The throughput at full use is one transfer a channel a cycle for reads or
+mixed traffic, 32 data bytes, so 128 data bytes a cycle for the block. Writes
+alone run at six lines in seven cycles.
 
 Register port
 -------------
@@ -274,7 +278,7 @@ The register port is a four-phase handshake on ``clk_reg``.
    * - ``reg_error``
      - 1
      - out
-     - the request was not carried out
+     - the request was not carried out, unless a core reset cut it
 
 Firmware raises ``reg_req`` with the fields set, waits for ``reg_ack``, drops
 ``reg_req``, and waits for ``reg_ack`` to fall before the next request.
@@ -302,7 +306,7 @@ Requests are carried out one at a time, in order.
    * - 0x10
      - ``COMMIT``
      - write
-     - bits 7:0 table address; bits 10:8 target: 0 to 3 matrix macro m, 4 region map. Writes the staging register (all 256 bits to a matrix macro, bits 63:0 to the region map) at that address in all eight slices. Reads return zero
+     - bits 7:0 table address; bits 10:8 target: 0 to 3 matrix macro m, 4 region map. Writes the staging register (all 256 bits to a matrix macro, bits 63:0 to the region map) at that address in all eight slices. Targets 5 to 7 end with ``reg_error`` and write nothing. A matrix commit uses address bits 5:0. Bits 31:11 are ignored. Reads return zero
    * - 0x20+4p
      - ``ERR_COUNT[p]``
      - read, write
@@ -322,8 +326,9 @@ region-map slot: it refuses unit writes for that cycle, and waits for a cycle
 with no read return at the slot. A region-map write lands at the slot edge, and
 a matrix write one edge later, where the matrix access of that slot would
 fall. A transfer uses a table entry as it stands at its own slot. The staging
-register keeps its contents after a commit. The tables are not cleared by any
-reset, and the staging register is undefined after a core reset.
+register keeps its contents after a commit. The tables and the staging
+register keep their contents through any reset (they are unknown after
+power-up).
 
 Where requests meet
 -------------------
@@ -344,9 +349,9 @@ Where requests meet
    * - a register request while the core is in reset
      - it waits until the core reset has ended, or ends with ``reg_error`` high
    * - ``rst_core_n`` asserted while a request is open
-     - the request ends with ``reg_error`` high, whether or not its effect took place, and the core side takes no new request until it has seen ``reg_req`` low. Firmware reloads the staging register and repeats the request. A commit cut by the reset may have written some channels and not others
+     - the register side learns of the reset within four ``clk_reg`` cycles. A request open then ends with ``reg_error`` high, whether or not its effect took place. One whose ``reg_ack`` rose earlier completed normally, with the effect and read value from before the reset. The core side takes no new request until it has seen ``reg_req`` low. Firmware reloads the staging register and repeats the request. A commit cut by the reset may have written some channels and not others
    * - ``rst_reg_n`` asserted while a request is open
-     - a request that the core side has taken is carried out. After the reset the register side forwards no request until the core side is idle, so an acknowledge owed to the old request cannot complete a new one
+     - a request that the core side has taken is carried out. The core side has taken a request by the third ``clk_reg`` edge that samples ``reg_req`` high, unless it is still finishing an earlier request or reporting a core reset. A request cut earlier may be lost. After the reset the register side forwards no request until the core side is idle, so an acknowledge owed to the old request cannot complete a new one. A ``reg_req`` still high when ``rst_reg_n`` ends is taken as a new request
    * - backpressure on ``unit_rd_ready``
      - the channel stalls as above; no line is lost or reordered
    * - backpressure on ``dram_wr_ready``
@@ -355,13 +360,14 @@ Where requests meet
 Resets
 ------
 
-``rst_core_n`` alone. From the cycle in which the synchronized reset asserts,
-``unit_wr_ready`` and ``dram_rd_ready`` are low, so no transfer is accepted
-while the logic behind the ports is in reset. Lines in flight are lost,
-``unit_rd_valid`` and ``dram_wr_valid`` fall, the error counters and regions
-and ``CONTROL`` clear, and the register side is told of the reset as above.
-The ready outputs rise within 8 cycles of ``clk_core`` after ``rst_core_n``
-rises, and the first transfer accepted then is carried out normally.
+``rst_core_n`` alone. ``unit_wr_ready`` and ``dram_rd_ready`` are low from the
+third ``clk_core`` edge that samples ``rst_core_n`` low (the fourth if its
+synchronizer goes metastable), so no transfer is accepted while the logic
+behind the ports is in reset. Lines in flight are lost, ``unit_rd_valid`` and
+``dram_wr_valid`` fall, the error counters and regions and ``CONTROL`` clear,
+and the register side is told of the reset as above. The ready outputs rise
+within 8 cycles of ``clk_core`` after ``rst_core_n`` rises, and the first
+transfer accepted then is carried out normally.
 
 ``rst_reg_n`` alone. ``reg_ack`` and ``reg_error`` fall, and the register side
 waits as above. The core side and all traffic run on. The core side watches
@@ -370,7 +376,7 @@ is asserted, because the register side's registers are cleared only at its
 third ``clk_reg`` edge and may show a request before that.
 
 Both together. The block starts as after power-up, in either order of
-release. The tables keep their contents.
+release. The tables and the staging register keep their contents.
 
 Scan
 ----

@@ -137,12 +137,12 @@ Read returns are never refused outside reset and a stall, because the DRAM
 controller schedules them against the fixed delay. A channel stalls only when
 its unit read output holds two lines (the output register and one skid entry)
 that the unit has not taken. The stall is a top register (``hold`` at the
-slice) set from the cycle after the second line arrives. It freezes the top's
-stages and closes the pipeline clock gate of both slices, so that no register
-and no SRAM of the channel sees an edge. The SRAM outputs then keep the words
-they read. A re-read could not promise that, since the matrix address comes
-straight from the region map's output. Because ``hold`` is registered it has a
-whole cycle to reach the gate enables. A stall also delays writes. Buffers
+slice) set at the edge at which the second line arrives. It freezes the top's
+stages and closes the pipeline clock gate of both slices, so that no pipeline
+register and no SRAM of the slices sees an edge. The SRAM outputs then keep
+the words they read. A re-read could not promise that, since the matrix
+address comes straight from the region map's output. Because ``hold`` is
+registered it has a whole cycle to reach the gate enables. A stall also delays writes. Buffers
 for every line in flight would avoid that at about 17,000 flops, so instead
 the unit must keep ``unit_rd_ready`` high while it has reads outstanding.
 
@@ -254,9 +254,9 @@ The register port is a four-phase ``reg_req``/``reg_ack`` handshake on
 registers, forwards the request as a level that is synchronized into
 ``clk_core``, and raises ``reg_ack`` when the core side's done level comes
 back through a synchronizer. The core side latches address and data when it
-takes a request, and a commit that it has started always completes. The
-holding registers are stable while the levels cross, so they need no
-synchronizer.
+takes a request, and a commit that it has started completes unless a core
+reset cuts it. The holding registers are stable while the levels cross, so
+they need no synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -325,9 +325,10 @@ Resets
 Each reset has a two-flop synchronizer in its own domain, and the flops behind
 it use synchronous resets, because ASAP7 has no scan flop with an asynchronous
 reset. No port accepts a transfer while the logic behind it is in reset. The
-ready outputs fall in the same cycle as the synchronized reset asserts, before
-the registers behind them are cleared. What the ports show is given in
-*Horsefly-ECC interface*, section "Resets".
+ready outputs fall one edge after the synchronized reset asserts, when the
+channel's registered copy of it asserts, before the registers behind them are
+cleared. What the ports show is given in *Horsefly-ECC interface*, section
+"Resets".
 
 A reset of ``clk_core`` alone clears the top's valid registers, channel
 controllers, credit counts, stall state, error counters and ``CONTROL``. It
