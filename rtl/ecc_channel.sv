@@ -1,8 +1,9 @@
 // Controller and port registers of one pseudo-channel, in front of its two
 // slices. Accepted lines wait one edge in the input registers, pass the slice
 // pipeline, and land in the unit read output (with one skid entry) or the DRAM
-// write queue. A full skid entry is the channel stall: it holds every top
-// register and closes the slices' pipeline gates. We track the slice pipeline
+// write queue. A full skid entry is the channel stall: it holds the input
+// registers and the pipeline tracking and closes the slices' pipeline gates,
+// while the write queue still delivers. We track the slice pipeline
 // with valid bits of our own, so that commits find a free region-map slot and
 // the root clock gates open only while the slices have work.
 module ecc_channel (
