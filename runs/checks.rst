@@ -495,3 +495,20 @@ passed:
 
 ``make check-cases`` ran on run J's build afterwards, and all 13 cases
 failed their checks with the expected messages.
+
+Array-output setup reserve
+--------------------------
+
+``make array-reserve`` was added after the checks above. It times the base
+slice's 64 array output registers at SS on the routed netlist with the flow's
+extracted parasitics and fails under the reserve of 90 ps. Its first run, in
+run R3 (``runs/signoff_r3.rst``), read::
+
+   FIGURE array_output_registers 64 limit 64 PASS
+   FIGURE array_output_registers_untimed 0 limit 0 PASS
+   FIGURE array_output_setup_reserve_ss_ps 206.0 limit 90 PASS
+
+The worst register is ``g_lane[1].u_lane.syndrome_2[6]``, on the path from
+``read_data_1[12]`` through the check array. With eight delay cells in front
+of one register (``array_reserve_delay_chain``) the check reads -567.9 ps and
+fails.

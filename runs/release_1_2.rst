@@ -298,20 +298,20 @@ Goals
      - missed by 1.2 ps on the kept flow
    * - sign-off setup and hold at most 5 ps below 1.1
      - +13.2, +6.0 ps
-     - +12.4, +2.3 ps (R2, whole sign-off); +9.9, +3.3 ps (P3)
-     - met on R2, whole; on P3 with the slack and electrical groups only
+     - +9.9, +3.3 ps (P3, and whole in R3); +12.4, +2.3 ps (R2)
+     - met, whole on R2 and R3
    * - skew across the hierarchy at most 100 ps
      - 57.4 ps
-     - 78.0 ps at SS, 59.3 ps at FF (R2); 74.2, 57.6 ps (P3)
+     - 78.0 ps at SS, 59.3 ps at FF (R2); 74.2, 57.6 ps (P3, R3)
      - met
    * - top cell area and power lower, idle power at most 15%
      - 9,492.3 um2 and 71,114 cells; top cells 10.26 mW of 159.8 mW; 5.0%
-     - 8,285.8 um2 and 51,234 cells; top cells 9.74 mW; 5.0% (P3);
-       8,537.9 um2, 10.16 mW of 159.67 mW, 4.9% (R2)
+     - 8,285.8 um2 and 51,234 cells; top cells 9.74 mW of 159.25 mW;
+       5.0% (P3, R3); 8,537.9 um2, 10.16 mW of 159.67 mW, 4.9% (R2)
      - met
    * - SLVT share at most 28%
      - 7.5%
-     - 12.3% (R2), 13.5% (P3)
+     - 12.3% (R2), 13.5% (P3, R3)
      - met
 
 Findings on release 1.1
@@ -340,16 +340,12 @@ Findings on release 1.1
 Not run or open
 ---------------
 
-- Run R2 signed off run S1's flow whole. The kept flow (``TOP_HOLD_REPAIR=session``,
-  runs P3 and P4) has had the sign-off command whole on its top in a work
-  folder (27 checks passing, ``levels`` and ``record`` failing there, as
-  above) and no run at the slice or of the ECO revision, so it needs its own
-  ``make signoff`` with ``--record`` before the release run.
-  Over run P4's base (P3's DEF) the ECO top passed sign-off's frozen group
-  alone.
-- Runs H, T2, C1 and S1 ran in work folders and were overwritten by later
-  runs; their figures were copied from their logs at the time. Runs P2, P3a,
-  P3b and P3 ran in work folders that are kept until 1.2's record run.
+- Run R3 (``runs/signoff_r3.rst``), one ``make signoff SIGNOFF_FLAGS=--record``
+  at b678440, signed off the kept flow (``TOP_HOLD_REPAIR=session``) whole at
+  all four levels and renewed ``runs/signoff.csv``. The release run with
+  ``--release`` has not been made.
+- Runs H, T2, C1, S1, P2, P3a, P3b and P3 ran in work folders that no longer
+  exist; their figures were copied from their logs at the time.
 - The trunk goal is missed after three attempts; the port goal after three.
 - The flow's and sign-off's slew differ by 7.6% on the one net that failed
   run P3b (299.0 against 321.7 ps); the flow now sizes at 10% below the

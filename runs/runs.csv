@@ -69,3 +69,5 @@ routed_hold_p3a,horsefly_ecc,final,14.6,,3.0,,,,,
 routed_hold_p3b,horsefly_ecc,signoff_timing,10.1,,2.1,,,,,
 routed_hold_p3,horsefly_ecc,signoff_timing,9.9,,3.3,,,154314,,f52e8cc
 routed_hold_p4,horsefly_ecc,signoff,9.9,,3.3,,0,154314,,0caf6b3
+record_r3,ecc_slice,signoff,95.3,0,8.4,,0,9202,52.19,b678440
+record_r3,horsefly_ecc,signoff,9.9,,3.3,,0,154314,,b678440

@@ -39,34 +39,34 @@ horsefly_ecc,bench_idle_end_ns,14925.2
 horsefly_ecc,bench_idle_start_ns,9925.25
 horsefly_ecc,bench_workload_end_ns,23556.2
 horsefly_ecc,bench_workload_start_ns,19556.2
-horsefly_ecc,cell_area_um2,8537.86
+horsefly_ecc,cell_area_um2,8285.77
 horsefly_ecc,core_area_um2,186171
 horsefly_ecc,die_area_um2,188154
 horsefly_ecc,excepted_endpoints,328
 horsefly_ecc,exceptions,18
-horsefly_ecc,hold_slack_ns,0.002279
+horsefly_ecc,hold_slack_ns,0.003296
 horsefly_ecc,max_delays_ns,11
 horsefly_ecc,period_ns,1
-horsefly_ecc,power_mw,159.67
-horsefly_ecc,setup_slack_ns,0.012383
+horsefly_ecc,power_mw,159.255
+horsefly_ecc,setup_slack_ns,0.009922
 horsefly_ecc,synth_cells,26978
 horsefly_ecc,timed_endpoints,63082
-horsefly_ecc,wire_length_um,891800
+horsefly_ecc,wire_length_um,884496
 horsefly_ecc-eco,bench_bytes_per_cycle,122.07
 horsefly_ecc-eco,bench_idle_end_ns,14955.2
 horsefly_ecc-eco,bench_idle_start_ns,9955.25
 horsefly_ecc-eco,bench_workload_end_ns,23123.2
 horsefly_ecc-eco,bench_workload_start_ns,19123.2
-horsefly_ecc-eco,cell_area_um2,8537.86
+horsefly_ecc-eco,cell_area_um2,8285.77
 horsefly_ecc-eco,core_area_um2,186171
 horsefly_ecc-eco,die_area_um2,188154
 horsefly_ecc-eco,excepted_endpoints,328
 horsefly_ecc-eco,exceptions,18
-horsefly_ecc-eco,hold_slack_ns,0.002279
+horsefly_ecc-eco,hold_slack_ns,0.003296
 horsefly_ecc-eco,max_delays_ns,11
 horsefly_ecc-eco,period_ns,1
-horsefly_ecc-eco,power_mw,160.574
-horsefly_ecc-eco,setup_slack_ns,0.012383
+horsefly_ecc-eco,power_mw,160.157
+horsefly_ecc-eco,setup_slack_ns,0.009922
 horsefly_ecc-eco,synth_cells,26978
 horsefly_ecc-eco,timed_endpoints,63082
-horsefly_ecc-eco,wire_length_um,891800
+horsefly_ecc-eco,wire_length_um,884496
