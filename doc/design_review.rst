@@ -253,8 +253,9 @@ by their plusarg (``+test=NAME``).
      - The floor is raised to 90 ps in the spared base.
      - the own check ``array-reserve`` (figure
        ``array_output_setup_reserve_ss_ps``, bound 90 ps) on the routed base
-       slice at SS in ``make checks``, with its bad-input case
-       ``array_reserve_delay_chain``; the routed slack before and after in
+       slice at SS in ``make checks``, with its bad-input cases
+       ``array_reserve_delay_chain`` and ``array_reserve_thin`` (a register
+       left between 0 and 90 ps); the routed slack before and after in
        the ECO stage's log (``runs/ecc_slice_spares.rst``)
    * - P3
      - The top's spare flops on the controllers' leaves and on ``clk_reg``

@@ -69,10 +69,14 @@ clock_census_netlist_missing.expect = missing input: $(CASES)/clock_census_netli
 array_reserve_delay_chain.check = array-reserve RESERVE_NETLIST=$(CASES)/array_reserve_delay_chain/final.v
 array_reserve_delay_chain.expect = FIGURE array_output_setup_reserve_ss_ps -?[0-9.]+ limit 90 FAIL
 
+array_reserve_thin.check = array-reserve RESERVE_NETLIST=$(CASES)/array_reserve_thin/final.v
+array_reserve_thin.expect = FIGURE array_output_setup_reserve_ss_ps [0-9]+\.[0-9] limit 90 FAIL
+
 case_names := scan_enable_tied_low scan_ends_on_synchronizer scan_netlist_unreadable scan_netlist_missing \
   four_state_root_gate_off four_state_rtl_no_reset slvt_every_cell utilization_core_grown utilization_def_missing \
   idle_power_workload_activity flat_setup_delay_chain flat_netlist_missing clock_skew_late_slice spares_xnor_moved_away \
-  spares_final_tie_removed delay_cells_port_stacks clock_census_netlist_missing array_reserve_delay_chain
+  spares_final_tie_removed delay_cells_port_stacks clock_census_netlist_missing array_reserve_delay_chain \
+  array_reserve_thin
 case_targets := $(addprefix case-,$(case_names))
 
 .PHONY: check-cases $(case_targets)
