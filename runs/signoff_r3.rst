@@ -104,16 +104,30 @@ groups alone; R3 is the first whole sign-off of that top.
      - 1.30%
      - 1.29% (ECO top 1.30%)
 
+After the run
+-------------
+
+- CI (``.ci/run`` from a clean clone with an empty HOME, eight cores) passed
+  at 1e68427 in 19.8 minutes, with the function runs of all four
+  configurations and the early runs of all four levels ending ``SIGNOFF
+  PARTIAL`` with every check that ran passing.
+- ``make -k -j2 check-cases`` on R3's build, with the new case
+  ``array_reserve_thin``: all 19 cases failed their checks as expected (8.6
+  minutes). The thin case reads ``FIGURE array_output_setup_reserve_ss_ps
+  65.1 limit 90 FAIL``, and with ``CASE_DAMAGE=no`` it reports ``FAIL``.
+
 Not run or open
 ---------------
 
 - The reserve check reads the flow's extraction of the routed slice, not
   sign-off's own parasitics. On the top the two extractions have differed by
   a few ps (design review P12). The slice's margin over the bound is 116 ps.
-- The bad-input case misses by 658 ps. No case plants a register between
-  0 and 90 ps, so a check that compared with a lower bound would also fail
-  it. The bound is printed in the ``FIGURE`` line, and the case's expected
-  message holds ``limit 90``.
+- The bad-input case misses by 658 ps, so a check that compared with a
+  lower bound would also have failed it. A second case,
+  ``array_reserve_thin`` (three HB2 cells in front of the worst register),
+  was added after the run and leaves that register at +65.1 ps, between 0
+  and 90 ps; its expected message needs a positive slack. It ran with the
+  other cases on R3's build (below), outside ``make signoff``.
 - CI's early run of the ECO top judges the top with black-box slices, as the
   base's does, so the ECO slice's paths and views are not judged there. CI
   places no ECO slice: the metal-only ECO needs the routed base slice.

@@ -82,63 +82,64 @@ in `runs/spares_metal_eco.rst`.
 progress and has no release run yet (`runs/release_1_2.rst`). Its changes
 are settings of `flow/horsefly_ecc.mk`; with `TOP_SCAN_ORDER=location
 TOP_HOLD_REPAIR=each_stage` the flow builds release 1.1's top byte for byte
-(run B1).
+(run B1). The default is `TOP_SCAN_ORDER=leaves TOP_HOLD_REPAIR=session`.
 
-- Run R2, one `make signoff SIGNOFF_FLAGS=--record` at f0f582d from an
-  empty build folder (230 minutes), signed off run S1's flow
-  (`TOP_SCAN_ORDER=leaves TOP_HOLD_REPAIR=once`): `SIGNOFF PASS` at all
-  four levels, the ECO slice frozen 11 of 11 with no exception and no cell
-  changed, the ECO top frozen 27 of 27 against the new base top, all 60
-  own-check figures passing, and the hand-off folders of both revisions.
-  Its top holds 10,590 delay cells against 25,324 and 55,473 cells
-  (8,537.9 um2) against 71,114 (9,492.3 um2); sign-off reads setup +12.4 ps
-  at SS and hold +2.3 ps at FF, workload power 159.67 mW against 159.78.
-  One bad-input case did not plant its damage on the new netlist and is
-  mended (0c53e40); `runs/signoff.csv` holds R2's rows, and excerpts are in
-  `runs/release_1_2_record_signoff.txt` and `runs/release_1_2_record.txt`.
-- From 0caf6b3 the flow takes `TOP_HOLD_REPAIR=session` by default (run P3):
-  hold on extracted wires is repaired only at the ends that miss. Its top
-  holds 6,237 delay cells (2.49 an input port), 51,234 cells and
-  8,285.8 um2; sign-off's slack and electrical groups alone read setup
-  +9.9 ps and hold +3.3 ps, its top cells draw 9.74 mW against R2's 10.16,
-  and the top's own checks pass. Rebuilt from 0caf6b3 (run P4) its DEF is
-  the same; the sign-off command whole on that top in a work folder passed
-  27 checks and failed `levels` and `record` there (no slice run in the
-  folder, and release 1.1's recorded rows), so it is not signed off. The
-  ECO top over it passed the frozen group alone (27 of 27). It needs a
-  `--record` run and then the release run.
+- Run R3, one `make signoff SIGNOFF_FLAGS=--record` at b678440 from an
+  empty build folder (134 minutes on 15 cores), signed off the default flow
+  whole: `SIGNOFF PASS` at `ecc_slice` (28 checks), `horsefly_ecc` (29),
+  `ecc_slice-eco` (29; frozen 11 of 11 with no exception, 0 cells added,
+  moved, resized or removed) and `horsefly_ecc-eco` (30; frozen 27 of 27
+  against R3's base top). All 63 bounded own-check figures of both
+  revisions pass, all 18 bad-input cases fail their checks as expected, and
+  the hand-off folders of both revisions were written (15 files a level,
+  each with a sign-off verdict of PASS). `runs/signoff.csv` holds R3's rows.
+  The record is `runs/signoff_r3.rst`, with excerpts in `runs/signoff_r3.txt`
+  and `runs/signoff_r3_census.txt`. The table below holds its figures.
+- R3's top holds 6,237 delay cells (2.49 an input port) against release
+  1.1's 25,324, and 51,234 cells (8,285.8 um2) against 71,114 (9,492.3 um2).
+  Sign-off reads setup +9.9 ps at SS and hold +3.3 ps at FF (1.1: +13.2 and
+  +6.0 ps).
+- The setup reserve of the base slice's array output registers, which the
+  ECO revision's XNORs spend, is an own check with its bound of 90 ps
+  (`make array-reserve`; +206.0 ps in R3). Its two bad-input cases plant
+  a far miss and a register left at +65.1 ps; the second was added after
+  R3, and all 19 cases failed their checks as expected on R3's build. CI
+  builds and checks the ECO revision's sources as well as the base's
+  (`make ci`, below).
+- Run R2 (f0f582d, with `TOP_HOLD_REPAIR=once`) signed off all four levels
+  before; its record is in `runs/release_1_2.rst`.
 - Open goals of the release, each after three attempts: insertion delay at
   SS (best 615 ps at the latest register, goal 480 ps; the shorter trunks
   are off), about one delay cell an input port (2.49), and global-route
   timing in the functional mode (-21.2 ps against -20 ps).
-- CI (`.ci/run` from a clean clone with an empty HOME) passed at 270c5e2
-  in about 14 minutes on eight cores; the commits after it change records
-  and documents only. The design review's findings P7 to P12 and their
-  coverage are in `doc/design_review.rst`.
+- CI (`.ci/run` from a clean clone with an empty HOME) passed at 1e68427
+  in 20 minutes on eight cores; the commits after it change records and
+  documents only. The design review's findings and
+  their coverage are in `doc/design_review.rst`.
 
-The figures of the table below are release 1.1's.
+The figures of the table below are run R3's, at b678440. The commits after
+it change documents, comments and records only.
 
 `signoff/pending` is empty: no target is open in either revision. What
-was not run or is not understood (the top's global-route timing, one hold
-reading of an earlier run, the ECO top's view insertion delay) is listed in
-`runs/release_1_1.rst`, "Not run or open".
+was not run or is not understood is listed under "Not run or open" in
+`runs/signoff_r3.rst`, `runs/release_1_2.rst` and `runs/release_1_1.rst`.
 
-| target (specification) | limit | base revision 1.1 (run R1) | ECO revision 1.1 (run R1) | state |
+| target (specification) | limit | base revision (run R3) | ECO revision (run R3) | state |
 |---|---|---|---|---|
-| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice +95.3 ps, top +13.2 ps, flat +2.4 ps | slice +95.9 ps, top +13.2 ps, flat +4.3 ps | met |
-| hold at FF, 8 ps uncertainty | 0 ps | slice +8.4 ps, top +6.0 ps, flat +6.6 ps | slice +8.4 ps, top +6.0 ps, flat +6.6 ps | met |
-| clock slew | 60 ps | top 51.5 ps at TT, 0 of 13,038 pins over | top 51.5 ps at TT | met |
-| `clk_reg` 100 MHz, modes func and shift | 0 ps | shift setup at SS +5.71 ns (top), +5.69 ns flat | as base | met |
+| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice +95.3 ps, top +9.9 ps, flat +1.3 ps | slice +95.9 ps, top +9.9 ps, flat +2.9 ps | met |
+| hold at FF, 8 ps uncertainty | 0 ps | slice +8.4 ps, top +3.3 ps, flat +4.8 ps | slice +8.4 ps, top +3.3 ps, flat +4.8 ps | met |
+| clock slew | 60 ps | top 33.9 ps at TT, 0 of 13,038 pins over | top 33.9 ps at TT | met |
+| `clk_reg` 100 MHz, modes func and shift | 0 ps | shift setup at SS +5.73 ns (top), +5.72 ns flat | as base | met |
 | outline 2:1, channels at most 12 um | 2:1, 12 um | 613.44 x 306.72 um (188,154 um2), slice 18,210 um2, unchanged | the same | met |
 | slice utilization | 52% | 52.19% (sign-off), 52.2% (own check), spares included | the same | met |
-| spare cells | under 2% of each level's cells | slice 163 (1.06%), top 225 (0.53%) | the same cells, 64 XNORs wired | met |
-| array output registers' setup at SS | 90 ps in the base | +206.0 ps | +154.0 ps (1.0: +155.6) | met |
+| spare cells | under 2% of each level's cells | slice 163 (1.06% placed, 0.96% final), top 225 (0.53% placed, 0.44% final) | the same cells, 64 XNORs wired | met |
+| array output registers' setup at SS | 90 ps in the base | +206.0 ps (own check `array-reserve`) | +154.0 ps (ECO stage) | met |
 | ECO cells added and moved | 200 a slice | | 0 added, 0 moved, 0 resized, 0 removed | met |
 | ECO layers | metal and vias only | | M1 to M4 and V1 to V3 changed; V4, M5, V5, M6 and the base layers unchanged (frozen) | met |
-| SLVT share | 28% | slice 0.1%, top 7.5% | slice 0.1%, top 7.5% | met |
-| `clk_core` skew across the hierarchy | 100 ps | 57.4 ps at SS, 48.6 ps at FF (flat); sign-off's slice 25.0 ps, top 60.3 ps | 57.3 ps at SS, 48.6 ps at FF (flat); sign-off's slice 24.9 ps, top 60.3 ps | met |
-| standard-cell idle power against workload | 15% | top 5.0%, slice 0.7% | slice 0.7%, top 4.9% | met |
-| static IR drop, 2.0% top and 1.0% slice | 2.0%, 1.0% | top 1.30%, slice 0.17% | top 1.30%, slice 0.17% | met |
+| SLVT share | 28% | slice 0.1%, top 13.5% | slice 0.1%, top 13.5% | met |
+| `clk_core` skew across the hierarchy | 100 ps | 74.2 ps at SS, 57.6 ps at FF (flat); sign-off's slice 25.0 ps, top 60.8 ps | 74.2 ps at SS, 57.6 ps at FF (flat); sign-off's slice 24.9 ps, top 60.8 ps | met |
+| standard-cell idle power against workload | 15% | top 5.0%, slice 0.7% | top 4.9%, slice 0.7% | met |
+| static IR drop, 2.0% top and 1.0% slice | 2.0%, 1.0% | top 1.29%, slice 0.17% | top 1.30%, slice 0.17% | met |
 | throughput, sustained workload | 102.4 B/cycle | 121.54 B/cycle | 122.07 B/cycle | met |
 | cells | about 13,000 a slice, 27,000 top | 13,329 a slice synthesized and 163 spares, 26,978 top synthesized and 225 spares | 13,392 a slice synthesized | met |
 | testbench, coverage, mutants | 90%; 26 of 30, 14 of 20 | lines 100%, branches 98.5% (top); mutants 100% and 95% | the same, with 3 runs on marked regions | met |
@@ -152,8 +153,10 @@ Where the sign-off command cannot judge something, the project's own scripts
 (`scripts/checks.mk`, records in `runs/checks.rst`) stand in: scan shift through
 every chain, four-state power-up, flat timing and skew across the hierarchy,
 idle power, SLVT share, slice utilization, the spare islands of each level
-on its placed and final layout, and the delay cells in the top's netlist by
-what they pad (bound at release 1.2's goal of 12,662). `make clock-census`
+on its placed and final layout, the delay cells in the top's netlist by
+what they pad (bound at release 1.2's goal of 12,662), and the setup slack of
+the base slice's 64 array output registers at SS against the reserve of 90 ps
+that the ECO revision's XNORs spend (`make array-reserve`). `make clock-census`
 gives the clock arrivals of both levels at SS and FF without a bound. Their misses would carry keys
 without a colon in `signoff/pending`. `tests/cases/` holds the bad input with
 which each of them must fail.
@@ -167,6 +170,10 @@ The test command, which CI runs (`.ci/run`), is
 It runs the testbench, coverage and mutants of both levels on the RTL, the
 slice flow through placement with its flow checks, floorplan and spare-cell
 check and equivalence proof, and the early constraint check of both levels.
+It then does the same for the ECO revision: its sources are patched with no
+fuzz and no offset (`make eco-src`), the testbench, coverage and mutants run
+on the patched sources of both levels, and the early constraint check runs
+on the ECO slice's synthesized netlist and on the top with black-box slices.
 
     make signoff
 
@@ -176,7 +183,8 @@ to GDS and hand-off views, the metal-only ECO on the routed slice
 and views, the sign-off
 command whole on each of the four configurations in `signoff/`, the project's
 own checks of both revisions (scan shift, four-state power-up, flat timing and
-skew across the hierarchy, idle power, SLVT share, utilization, spare islands), the
+skew across the hierarchy, idle power, SLVT share, utilization, spare islands,
+and the base slice's array-output setup reserve), the
 bad-input cases of those checks, and the hand-off folders
 (`build/handoff/base` and `build/handoff/eco`, described in
 `doc/integration.rst`). `make signoff-base` and `make signoff-eco` run its two
@@ -201,7 +209,7 @@ on setup-thin paths taken out, then one hold repair with setup at SS
 guarding it). Each stage is redone when the content of its inputs changes.
 Release 1.0's run took 179 minutes on 15 cores, release 1.1's 239
 (with both revisions spared and the ECO's own checks and sign-off side by side),
-and release 1.2's record run R2 230.
+and the record runs R2 230 and R3 134.
 
 The project needs the machine's `signoff` command (its sign-off), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, OpenSTA, KLayout,
