@@ -188,6 +188,6 @@ The route stage's margin was removed by the release's other change
 (``TOP_HOLD_REPAIR=once``). Run S1 took both changes together
 (``runs/release_1_2.rst``) and kept sign-off setup at +12.4 ps and hold at
 +2.3 ps with 10,590 delay cells, 111 of them on scan paths. Run O1 was made at
-e888a69 on a work branch (``scan-order``); the same scripts are on main from
-a955910, where ``TOP_SCAN_ORDER=leaves`` turns them on.
+e888a69 on a work branch that was not landed; the same scripts are on main
+from a955910, where ``TOP_SCAN_ORDER=leaves`` turns them on.
 

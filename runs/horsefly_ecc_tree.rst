@@ -14,7 +14,8 @@ Run K is the top built from the release commit (f0f745d) in a fresh build
 folder over the released slice views. It reproduced run J, with the same ECO
 log, 29,029 hold buffers and 9,675.1 um2 of cells. Run L is the same
 placement with the tree and route changes below (commits 3edd944 and
-0801484 on the branch top-tree, reverted there, so main never held them).
+0801484 on the work branch top-tree, reverted there and not landed, so main
+never held them).
 Both runs used release 1.0's slice, without spare cells. The trials T0 to T8 ran from run K's or run L's databases in a
 scratch folder and changed nothing in the project.
 

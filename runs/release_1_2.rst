@@ -169,7 +169,8 @@ and two further attempts at the port goal were made on run S2's top (the
 same DEFs as S1), each from its tree stage, in work folders with eight
 threads on cores 8 to 14 beside run R2.
 
-- Run P2 (``TOP_PORT_PADS=two``, branch ``port-pads``, d3f811d) gave a port
+- Run P2 (``TOP_PORT_PADS=two``, made at d3f811d on a work branch that was
+  not landed, so the setting is not in this repository) gave a port
   whose need exceeds the largest cell two cells in series at its pin: 2,372
   ports took 4,713 cells and 231 stayed short of their need. The top then
   held 14,657 delay cells (10,126 on input ports, 4.23 a port), and the
@@ -196,9 +197,10 @@ threads on cores 8 to 14 beside run R2.
   had added; the flow's extraction read 299.0 ps there.
 - Run P3 adds to the ECO stage a size up for a buffer or inverter whose load
   pin comes within 10% of 320 ps at SS (one cell changed, the BUFx2 above).
-  It was made at f52e8cc on branch ``routed-hold`` with
+  It was made at f52e8cc on a work branch that was not landed, with
   ``TOP_HOLD_REPAIR=session``; main holds the same flow from 0081db0 and
-  takes the setting by default from 0caf6b3.
+  takes the setting by default from 0caf6b3, and run R3 rebuilt it from
+  b678440.
 
 Run P3, against run S1 and release 1.1 (``--only slack,electrical`` and
 ``--only power`` of sign-off in the work folder, the own checks with
@@ -346,6 +348,10 @@ Not run or open
   ``--release`` has not been made.
 - Runs H, T2, C1, S1, P2, P3a, P3b and P3 ran in work folders that no longer
   exist; their figures were copied from their logs at the time.
+- Runs O1, S1, P2 and P3 were made at commits of work branches that were not
+  landed (e888a69, f0c2c22, d3f811d and f52e8cc), which ``runs/runs.csv``
+  keeps. The flows of O1, S1 and P3 are on main from a955910, 3d85374 (run
+  S2, the same DEFs as S1) and 0081db0; P2's setting is not.
 - The trunk goal is missed after three attempts; the port goal after three.
 - The flow's and sign-off's slew differ by 7.6% on the one net that failed
   run P3b (299.0 against 321.7 ps); the flow now sizes at 10% below the

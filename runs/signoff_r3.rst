@@ -108,9 +108,9 @@ After the run
 -------------
 
 - CI (``.ci/run`` from a clean clone with an empty HOME, eight cores) passed
-  at 1e68427 in 19.8 minutes, with the function runs of all four
-  configurations and the early runs of all four levels ending ``SIGNOFF
-  PARTIAL`` with every check that ran passing.
+  at 1e68427 in 19.8 minutes and at 7a64219 in 20.9 minutes, with the
+  function runs of all four configurations and the early runs of all four
+  levels ending ``SIGNOFF PARTIAL`` with every check that ran passing.
 - ``make -k -j2 check-cases`` on R3's build, with the new case
   ``array_reserve_thin``: all 19 cases failed their checks as expected (8.6
   minutes). The thin case reads ``FIGURE array_output_setup_reserve_ss_ps

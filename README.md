@@ -112,13 +112,13 @@ TOP_HOLD_REPAIR=each_stage` the flow builds release 1.1's top byte for byte
   SS (best 615 ps at the latest register, goal 480 ps; the shorter trunks
   are off), about one delay cell an input port (2.49), and global-route
   timing in the functional mode (-21.2 ps against -20 ps).
-- CI (`.ci/run` from a clean clone with an empty HOME) passed at 1e68427
-  in 20 minutes on eight cores; the commits after it change records and
-  documents only. The design review's findings and
-  their coverage are in `doc/design_review.rst`.
+- CI (`.ci/run` from a clean clone with an empty HOME) passed at 7a64219
+  in 21 minutes on eight cores; the commits after it change records and
+  documents only. The design review's findings and their coverage are in
+  `doc/design_review.rst`.
 
 The figures of the table below are run R3's, at b678440. The commits after
-it change documents, comments and records only.
+it change documents, comments, records and one bad-input case only.
 
 `signoff/pending` is empty: no target is open in either revision. What
 was not run or is not understood is listed under "Not run or open" in
