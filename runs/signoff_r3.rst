@@ -132,6 +132,6 @@ Not run or open
   base's does, so the ECO slice's paths and views are not judged there. CI
   places no ECO slice: the metal-only ECO needs the routed base slice.
 - The documents and comments changed after b678440 (the interface,
-  specification and integration notes, one RTL comment of the channel and
-  one comment of the testbench). The netlists do not depend on them, and the
-  run was not repeated.
+  specification and integration notes, and one RTL comment of the channel).
+  The netlists do not depend on them, and the run was not repeated. The
+  testbench is R3's: it is a locked file.

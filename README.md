@@ -116,6 +116,14 @@ TOP_HOLD_REPAIR=each_stage` the flow builds release 1.1's top byte for byte
   in 21 minutes on eight cores; the commits after it change records and
   documents only. The design review's findings and their coverage are in
   `doc/design_review.rst`.
+- The testbench and its notes (`tb/`) are locked for release 1.2 and stay
+  as they are. Two of their remarks are older than the interface's present
+  wording. The notes say that the specification claims full rate for writes
+  alone, which it no longer does. The reset test's comment says that a
+  `CONTROL` write ended without `reg_error` beside a core reset may have
+  landed on either side of it, where the interface says that it completed
+  before the reset, which then clears `CONTROL`. The bench does not check
+  `CONTROL` after such a write.
 
 The figures of the table below are run R3's, at b678440. The commits after
 it change documents, comments, records and one bad-input case only.
