@@ -1,5 +1,5 @@
-Release 1.2 (in progress)
-=========================
+Release 1.2
+===========
 
 Release 1.2 recovers the area and power that the top spends on its clock,
 without changing the RTL, its freeze, the function of either revision, the
@@ -16,9 +16,62 @@ order and the hold repair once were kept together (run S1), and run R2, one
 off all four levels on that flow. Two more attempts at the input ports
 followed (runs P2 and P3); run P3, which repairs hold on extracted wires at
 the ends that miss alone, is kept, and the flow takes it by default
-(``TOP_HOLD_REPAIR=session``) from 0caf6b3. No ``make signoff`` has run on
-that flow yet, and no release run has been made. The bench is unchanged, and
-``signoff/pending`` is empty.
+(``TOP_HOLD_REPAIR=session``) from 0caf6b3. Run R3 (``runs/signoff_r3.rst``),
+one ``make signoff SIGNOFF_FLAGS=--record`` at b678440 from an empty build
+folder, signed off that flow whole at all four levels and renewed
+``runs/signoff.csv``. Run R4, one ``make signoff SIGNOFF_FLAGS=--release``
+at da68f78 from an empty build folder, is the release run (below). Release
+1.2 is the commit that adds R4's record. The bench is the locked one, as it
+was in every run of this release, and ``signoff/pending`` is empty.
+
+Run R4: the release run
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran at da68f78 in a worktree with an
+empty build folder, from 17:24 to 19:28 (124 minutes on 15 cores, the layout
+steps pinned to eight). It built both revisions, ran the sign-off command
+whole with the release bars on each of the four configurations, one at a
+time, the project's own checks of both revisions, the bad-input cases of
+those checks, and the hand-off folders of both revisions. The release bars
+allow nothing open. ``lock`` compared the locked limits and the locked bench
+at each level, and ``record`` compared each level's figures with
+``runs/signoff.csv``, which holds run R3's rows. Between b678440 and da68f78
+the commits change documents, records, CI, one comment of the channel's RTL
+and the bad-input cases (one added). The bench's comments and notes were
+changed and then taken back, so its files are R3's. No layout script,
+constraint or RTL logic changed. The final DEFs of the base slice, the base
+top, the ECO slice and the ECO top are equal byte for byte to R3's (SHA-256
+f5decf73..., c8aff89c..., 5ae98b0f... and caee4e12...). The GDS files of the
+base slice and top differ from R3's only in the dates of their library and
+structure headers (record types BGNLIB and BGNSTR).
+
+::
+
+   SIGNOFF PASS ecc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS horsefly_ecc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ecc_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS horsefly_ecc-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   check-cases: all 19 checks failed as expected
+   63 bounded FIGURE lines of the own checks of both revisions, all PASS
+   build/handoff/base/ecc_slice: 15 files, sign-off PASS, FIGURE idle_power_pct 0.7 limit 15 PASS
+   build/handoff/base/horsefly_ecc: 15 files, sign-off PASS, FIGURE idle_power_pct 5.0 limit 15 PASS
+   build/handoff/eco/ecc_slice: 15 files, sign-off PASS, FIGURE idle_power_pct 0.7 limit 15 PASS
+   build/handoff/eco/horsefly_ecc: 15 files, sign-off PASS, FIGURE idle_power_pct 4.9 limit 15 PASS
+   make signoff status 0
+
+Every report says ``release: true``. ``record`` passed at all four levels
+(19, 20, 20 and 20 items): every recorded figure was measured and equalled
+R3's. At the ECO slice ``frozen`` passed 11 of 11 items (ports, pins, pin
+order, outline, placement, clock tree, base layers, V4, M5, V5 and M6, no
+exception), and ``goals`` read ``eco_cells`` 0 (at most 200). At the ECO top
+``frozen`` passed 27 of 27 items against R4's base top. The 71 FIGURE lines
+of the own checks are R3's, line for line (the log prints them in another
+order); the 63 with a bound all pass, among them the array-output reserve at
++206.0 ps. The excerpt of the four reports is ``runs/release_1_2_signoff.txt``
+(``scripts/signoff_excerpt.py``, with the items of ``frozen``, ``goals`` and
+``record``). The figures of R3's record and of the README's tables therefore
+stand for R4, and R3's layout pictures show R4's top. Run table rows are in
+``runs/runs.csv`` (``release_r4``).
 
 Release 1.1, counted
 --------------------
@@ -342,10 +395,12 @@ Findings on release 1.1
 Not run or open
 ---------------
 
-- Run R3 (``runs/signoff_r3.rst``), one ``make signoff SIGNOFF_FLAGS=--record``
-  at b678440, signed off the kept flow (``TOP_HOLD_REPAIR=session``) whole at
-  all four levels and renewed ``runs/signoff.csv``. The release run with
-  ``--release`` has not been made.
+- The release run R4 was made once; it was not repeated at the commit that
+  adds its record, which changes records and the README only.
+- The bench is locked for this release. Its notes still say that the
+  specification claims full rate for writes alone, which the specification
+  no longer says, and its reset test leaves ``CONTROL`` after a write that
+  ended without ``reg_error`` beside a core reset unchecked.
 - Runs H, T2, C1, S1, P2, P3a, P3b and P3 ran in work folders that no longer
   exist; their figures were copied from their logs at the time.
 - Runs O1, S1, P2 and P3 were made at commits of work branches that were not

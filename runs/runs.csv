@@ -71,3 +71,7 @@ routed_hold_p3,horsefly_ecc,signoff_timing,9.9,,3.3,,,154314,,f52e8cc
 routed_hold_p4,horsefly_ecc,signoff,9.9,,3.3,,0,154314,,0caf6b3
 record_r3,ecc_slice,signoff,95.3,0,8.4,,0,9202,52.19,b678440
 record_r3,horsefly_ecc,signoff,9.9,,3.3,,0,154314,,b678440
+release_r4,ecc_slice,signoff,95.3,0,8.4,,0,9202,52.19,da68f78
+release_r4,ecc_slice_eco,signoff,95.9,0,8.4,,0,9202,52.19,da68f78
+release_r4,horsefly_ecc,signoff,9.9,,3.3,,0,154314,,da68f78
+release_r4,horsefly_ecc_eco,signoff,9.9,,3.3,,0,154314,,da68f78
