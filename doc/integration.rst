@@ -117,8 +117,9 @@ hold at SS and FF. The TT model is given for the chip's own estimates.
 Releases and base masks
 -----------------------
 
-Release 1.2 rebuilds the top with a new clock trunk and hold repair, so its
-base layers differ from release 1.1's. The slice is unchanged. Base masks made
+Release 1.2 rebuilds the top with its scan chains in the order of the clock
+leaves and a new hold repair (the clock trunk is release 1.1's), so its base
+layers differ from release 1.1's. The slice is unchanged. Base masks made
 from now on come from 1.2's base revision, and its ECO revision is a
 metal-only change against that base. A stepping whose base masks were made
 from 1.1 keeps 1.1's ECO revision, which is rebuilt from 1.1's commit (see the

@@ -78,41 +78,42 @@ in `runs/spares_metal_eco.rst`.
   the release run's commit (988 s on seven cores beside the run's last own
   checks).
 
-**Release 1.2** (clock insertion and hold recovery at the top) is in
-progress and has no release run yet (`runs/release_1_2.rst`). Its changes
-are settings of `flow/horsefly_ecc.mk`; with `TOP_SCAN_ORDER=location
-TOP_HOLD_REPAIR=each_stage` the flow builds release 1.1's top byte for byte
-(run B1). The default is `TOP_SCAN_ORDER=leaves TOP_HOLD_REPAIR=session`.
+**Release 1.2** (clock insertion and hold recovery at the top) is commit
+f7bb68a, whose records describe it (`runs/release_1_2.rst`). To rebuild it,
+check out da68f78 (the commits up to f7bb68a add records only) in a fresh
+clone, link `build` to an empty folder, and run `make signoff
+SIGNOFF_FLAGS=--release`. Its changes are settings of `flow/horsefly_ecc.mk`;
+with `TOP_SCAN_ORDER=location TOP_HOLD_REPAIR=each_stage` the flow builds
+release 1.1's top byte for byte (run B1). The default, and release 1.2's
+flow, is `TOP_SCAN_ORDER=leaves TOP_HOLD_REPAIR=session`. A base mask set
+made from now on takes release 1.2's base; a stepping on release 1.1's base
+keeps release 1.1's ECO revision (`doc/integration.rst`, "Releases and base
+masks").
 
-- Run R3, one `make signoff SIGNOFF_FLAGS=--record` at b678440 from an
-  empty build folder (134 minutes on 15 cores), signed off the default flow
-  whole: `SIGNOFF PASS` at `ecc_slice` (28 checks), `horsefly_ecc` (29),
-  `ecc_slice-eco` (29; frozen 11 of 11 with no exception, 0 cells added,
-  moved, resized or removed) and `horsefly_ecc-eco` (30; frozen 27 of 27
-  against R3's base top). All 63 bounded own-check figures of both
-  revisions pass, all 18 bad-input cases fail their checks as expected, and
+- Run R4, the release run: one `make signoff SIGNOFF_FLAGS=--release` at
+  da68f78 in a worktree with an empty build folder (124 minutes on 15
+  cores). `SIGNOFF PASS` at all four levels, each report with `release:
+  true`, `lock` comparing the locked limits and the locked bench, and
+  `record` equal to run R3's rows at every item: `ecc_slice` (29 checks),
+  `horsefly_ecc` (30), `ecc_slice-eco` (30; frozen 11 of 11 with no
+  exception, `eco_cells` 0) and `horsefly_ecc-eco` (31; frozen 27 of 27
+  against R4's base top). All 63 bounded own-check figures of both
+  revisions pass, all 19 bad-input cases fail their checks as expected, and
   the hand-off folders of both revisions were written (15 files a level,
-  each with a sign-off verdict of PASS). `runs/signoff.csv` holds R3's rows.
-  The record is `runs/signoff_r3.rst`, with excerpts in `runs/signoff_r3.txt`
-  and `runs/signoff_r3_census.txt`. The table below holds its figures.
-- R3's top holds 6,237 delay cells (2.49 an input port) against release
-  1.1's 25,324, and 51,234 cells (8,285.8 um2) against 71,114 (9,492.3 um2).
-  Sign-off reads setup +9.9 ps at SS and hold +3.3 ps at FF (1.1: +13.2 and
-  +6.0 ps).
+  each with a sign-off verdict of PASS). Excerpts are in
+  `runs/release_1_2_signoff.txt`.
+- Run R3, one `make signoff SIGNOFF_FLAGS=--record` at b678440 from an
+  empty build folder (134 minutes), wrote `runs/signoff.csv`; its record is
+  `runs/signoff_r3.rst`, with excerpts in `runs/signoff_r3.txt` and
+  `runs/signoff_r3_census.txt`. R4's final DEFs of all four levels are equal
+  byte for byte to R3's, and R4's own-check figures are R3's line for line,
+  so the tables below hold the figures of both runs.
 - The setup reserve of the base slice's array output registers, which the
   ECO revision's XNORs spend, is an own check with its bound of 90 ps
-  (`make array-reserve`; +206.0 ps in R3). Its two bad-input cases plant
-  a far miss and a register left at +65.1 ps; the second was added after
-  R3, and all 19 cases failed their checks as expected on R3's build. CI
-  builds and checks the ECO revision's sources as well as the base's
-  (`make ci`, below).
-- Run R2 (f0f582d, with `TOP_HOLD_REPAIR=once`) signed off all four levels
-  before; its record is in `runs/release_1_2.rst`.
-- Open goals of the release, each after three attempts: insertion delay at
-  SS (best 615 ps at the latest register, goal 480 ps; the shorter trunks
-  are off), about one delay cell an input port (2.49), and global-route
-  timing in the functional mode (-21.2 ps against -20 ps).
-- CI (`.ci/run` from a clean clone with an empty HOME) passed at 7a64219
+  (`make array-reserve`; +206.0 ps). Its two bad-input cases plant a far
+  miss and a register left at +65.1 ps. CI builds and checks the ECO
+  revision's sources as well as the base's (`make ci`, below).
+- CI (`.ci/run` from a clean clone with an empty HOME) passed at 27872cc
   in 21 minutes on eight cores; the commits after it change records and
   documents only. The design review's findings and their coverage are in
   `doc/design_review.rst`.
@@ -125,14 +126,33 @@ TOP_HOLD_REPAIR=each_stage` the flow builds release 1.1's top byte for byte
   before the reset, which then clears `CONTROL`. The bench does not check
   `CONTROL` after such a write.
 
-The figures of the table below are run R3's, at b678440. The commits after
-it change documents, comments, records and one bad-input case only.
+Release 1.2's own goals, before (release 1.1, run R1) and after (runs R3 and
+R4, the same layout). They stand in the release's record, not in the locked
+limits.
+
+| goal of release 1.2 | release 1.1 | release 1.2 | state |
+|---|---|---|---|
+| delay cells (HB1 to HB4) in the routed top: at most half of 1.1's, about one an input port | 25,324, 3.55 an input port | 6,237 (518.1 um2), 2.49 an input port | count met (bound 12,662); one a port missed after three attempts: the ports need 50 to 80 ps at FF at this insertion delay, and the kit's largest delay cell gives 45 ps |
+| insertion delay of `clk_core` at SS, port to every register: at most 480 ps | 649.9 ps | 642.2 ps (best tried 615.3 ps, run U1, not kept) | missed after three attempts; the root gate and the slice's own tree take about 280 ps, and the shorter trunks lost setup at sign-off |
+| top global-route WNS, functional mode: at least -20 ps | -39.2 ps | -21.2 ps | missed by 1.2 ps |
+| top sign-off setup at SS and hold at FF: at most 5 ps lower | +13.2, +6.0 ps | +9.9, +3.3 ps | met |
+| skew across the hierarchy (own check): at most 100 ps | 57.4 ps at SS | 74.2 ps at SS, 57.6 ps at FF | met |
+| top cell area and cells: lower | 9,492.3 um2, 71,114 cells | 8,285.8 um2, 51,234 cells | met |
+| workload power at TT: lower | top cells 10.26 mW of 159.8 mW | top cells 9.74 mW of 159.25 mW | met |
+| idle power: at most 15%; SLVT share: at most 28% | 5.0%; 7.5% | 5.0%; 13.5% | met |
+
+The records of the trials behind the missed goals are in
+`runs/release_1_2.rst`, `runs/horsefly_ecc_trunk.rst` and
+`runs/horsefly_ecc_scan_order.rst`.
+
+The figures of the targets table below are runs R3's and R4's, at b678440
+and da68f78.
 
 `signoff/pending` is empty: no target is open in either revision. What
 was not run or is not understood is listed under "Not run or open" in
 `runs/signoff_r3.rst`, `runs/release_1_2.rst` and `runs/release_1_1.rst`.
 
-| target (specification) | limit | base revision (run R3) | ECO revision (run R3) | state |
+| target (specification) | limit | base revision (runs R3, R4) | ECO revision (runs R3, R4) | state |
 |---|---|---|---|---|
 | `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice +95.3 ps, top +9.9 ps, flat +1.3 ps | slice +95.9 ps, top +9.9 ps, flat +2.9 ps | met |
 | hold at FF, 8 ps uncertainty | 0 ps | slice +8.4 ps, top +3.3 ps, flat +4.8 ps | slice +8.4 ps, top +3.3 ps, flat +4.8 ps | met |
@@ -217,7 +237,7 @@ on setup-thin paths taken out, then one hold repair with setup at SS
 guarding it). Each stage is redone when the content of its inputs changes.
 Release 1.0's run took 179 minutes on 15 cores, release 1.1's 239
 (with both revisions spared and the ECO's own checks and sign-off side by side),
-and the record runs R2 230 and R3 134.
+the record runs R2 230 and R3 134, and release 1.2's run R4 124.
 
 The project needs the machine's `signoff` command (its sign-off), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, OpenSTA, KLayout,
