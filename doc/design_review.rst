@@ -168,7 +168,7 @@ by their plusarg (``+test=NAME``).
        same request again after the reset, and neither outcome is defined.
      - serious
      - A core-side flag set by the core reset is acknowledged by the register
-       side in a four-phase exchange. A request still open when the
+       side in a four-phase exchange. A forwarded request still open when the
        register side sees the flag ends with ``reg_error`` high, and firmware
        reloads staging and repeats it.
      - ``resets``, with a core reset at each cycle of a register request

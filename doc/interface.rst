@@ -349,7 +349,7 @@ Where requests meet
    * - a register request while the core is in reset
      - it waits until the core reset has ended, or ends with ``reg_error`` high
    * - ``rst_core_n`` asserted while a request is open
-     - the register side learns of the reset within four ``clk_reg`` cycles. A request open then ends with ``reg_error`` high, whether or not its effect took place. One whose ``reg_ack`` rose earlier completed normally, with the effect and read value from before the reset. The core side takes no new request until it has seen ``reg_req`` low. Firmware reloads the staging register and repeats the request. A commit cut by the reset may have written some channels and not others
+     - the register side learns of the reset within four ``clk_reg`` cycles. A request open then ends with ``reg_error`` high, whether or not its effect took place. A request raised less than eight ``clk_reg`` cycles after ``rst_reg_n`` or an earlier ``rst_core_n`` ended may instead still be held by the register side. It then waits and is carried out after this reset, without ``reg_error``. One whose ``reg_ack`` rose earlier completed normally, with the effect and read value from before the reset. The core side takes no new request until it has seen ``reg_req`` low. Firmware reloads the staging register and repeats the request. A commit cut by the reset may have written some channels and not others
    * - ``rst_reg_n`` asserted while a request is open
      - a request that the core side has taken is carried out. The core side has taken a request by the third ``clk_reg`` edge that samples ``reg_req`` high, unless it is still finishing an earlier request or reporting a core reset. A request cut earlier may be lost. After the reset the register side forwards no request until the core side is idle, so an acknowledge owed to the old request cannot complete a new one. A ``reg_req`` still high when ``rst_reg_n`` ends is taken as a new request
    * - backpressure on ``unit_rd_ready``

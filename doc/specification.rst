@@ -337,8 +337,9 @@ pipeline. Lines in flight are lost. The data registers, the staging registers
 and the tables are not reset. The register side keeps running. A core-side
 flag, set by the core reset (its reset value is 1), is held until the
 register side has seen it through a synchronizer and acknowledged it in a
-four-phase exchange. A request open at that time ends with ``reg_error``
-high. The register side forwards nothing while the flag is set, and the core
+four-phase exchange. A forwarded request still open at that time ends with
+``reg_error`` high. One not yet forwarded waits and is carried out after the
+reset. The register side forwards nothing while the flag is set, and the core
 side takes no request until it has seen the forwarded request low. Firmware
 then reloads staging and repeats the request. Note that a commit cut by a core
 reset may have written some channels and not others.

@@ -77,7 +77,7 @@ diff -ruN a/rtl/ecc_slice_lane.sv b/rtl/ecc_slice_lane.sv
  
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -709,3 +709,70 @@
+@@ -710,3 +710,70 @@
  The slice holds 163 spare cells in 15,311 placed cells (1.06%), and the top
  225 in 39,380 (0.57%), both under 2% of their level's cells. The slice's
  utilization with the spares is 52%, and the outline is unchanged.
