@@ -397,10 +397,12 @@ Not run or open
 
 - The release run R4 was made once; it was not repeated at the commit that
   adds its record, which changes records and the README only.
-- The bench is locked for this release. Its notes still say that the
-  specification claims full rate for writes alone, which the specification
-  no longer says, and its reset test leaves ``CONTROL`` after a write that
-  ended without ``reg_error`` beside a core reset unchecked.
+- The bench of run R4 is the locked bench of da68f78. Its notes then said
+  that the specification claims full rate for writes alone, and one comment
+  of its reset test was older than the interface's wording. Both were
+  corrected after the run, in notes and comments only; the bench's code and
+  this run's figures are unchanged. The bench leaves ``CONTROL`` after a
+  write that ended without ``reg_error`` beside a core reset unchecked.
 - Runs H, T2, C1, S1, P2, P3a, P3b and P3 ran in work folders that no longer
   exist; their figures were copied from their logs at the time.
 - Runs O1, S1, P2 and P3 were made at commits of work branches that were not

@@ -134,4 +134,5 @@ Not run or open
 - The documents and comments changed after b678440 (the interface,
   specification and integration notes, and one RTL comment of the channel).
   The netlists do not depend on them, and the run was not repeated. The
-  testbench is R3's: it is a locked file.
+  testbench is a locked file. Its code is R3's; its notes and one comment of
+  its reset test changed after the run.

@@ -2120,10 +2120,10 @@ module horsefly_ecc_tb;
         join
         wait (!busy);
 
-        // A CONTROL write cut by a core reset leaves CONTROL cleared, since
-        // the core side may not take the request again. One that ended
-        // without error may have landed on either side of the reset, and one
-        // cut by a clk_reg reset may or may not have been taken.
+        // CONTROL after the write: cleared when a core reset cut it (ended
+        // with reg_error), and the written value when it ended without error
+        // beside a clk_reg reset alone. A clean write beside a core reset is
+        // not checked, and one cut by a clk_reg reset may or may not be taken.
         if (offset % 2 == 1) begin
           if (control_outcome == 1) read_register_check(ADDR_CONTROL);
           else if (control_outcome == 0 && kind == 1) begin

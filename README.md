@@ -117,14 +117,6 @@ masks").
   in 21 minutes on eight cores; the commits after it change records and
   documents only. The design review's findings and their coverage are in
   `doc/design_review.rst`.
-- The testbench and its notes (`tb/`) are locked for release 1.2 and stay
-  as they are. Two of their remarks are older than the interface's present
-  wording. The notes say that the specification claims full rate for writes
-  alone, which it no longer does. The reset test's comment says that a
-  `CONTROL` write ended without `reg_error` beside a core reset may have
-  landed on either side of it, where the interface says that it completed
-  before the reset, which then clears `CONTROL`. The bench does not check
-  `CONTROL` after such a write.
 
 Release 1.2's own goals, before (release 1.1, run R1) and after (runs R3 and
 R4, the same layout). They stand in the release's record, not in the locked
