@@ -88,7 +88,8 @@ release 1.1's top byte for byte (run B1). The default, and release 1.2's
 flow, is `TOP_SCAN_ORDER=leaves TOP_HOLD_REPAIR=session`. A base mask set
 made from now on takes release 1.2's base; a stepping on release 1.1's base
 keeps release 1.1's ECO revision (`doc/integration.rst`, "Releases and base
-masks").
+masks"). The commits after f7bb68a change documents, records and the
+bench's notes and comments; the netlists and layouts do not depend on them.
 
 - Run R4, the release run: one `make signoff SIGNOFF_FLAGS=--release` at
   da68f78 in a worktree with an empty build folder (124 minutes on 15
@@ -113,10 +114,9 @@ masks").
   (`make array-reserve`; +206.0 ps). Its two bad-input cases plant a far
   miss and a register left at +65.1 ps. CI builds and checks the ECO
   revision's sources as well as the base's (`make ci`, below).
-- CI (`.ci/run` from a clean clone with an empty HOME) passed at 27872cc
-  in 21 minutes on eight cores; the commits after it change records and
-  documents only. The design review's findings and their coverage are in
-  `doc/design_review.rst`.
+- CI (`.ci/run` from a clean clone with an empty HOME) passed at ca1b3a6
+  in 20 minutes on eight cores. The design review's findings and their
+  coverage are in `doc/design_review.rst`.
 
 Release 1.2's own goals, before (release 1.1, run R1) and after (runs R3 and
 R4, the same layout). They stand in the release's record, not in the locked
